@@ -1,0 +1,127 @@
+ENTRESOL-IFS interface
+======================
+
+The unit has three valid/ready interfaces on the core clock ``clk``
+(descriptors and the AXI4-Stream in, results out), a register ring on
+``ring_clk``, and scan ports. A transfer takes place at a rising edge where
+valid and ready are both high. Every ready and valid output is driven
+straight from a register.
+
+Ports
+-----
+
+===================  =====  =====  ========  =======  =================================
+port                 dir    width  clock     edge     budget (of the clock period)
+===================  =====  =====  ========  =======  =================================
+clk                  in     1      -         SW       -
+rst_n                in     1      async     south    -
+desc_valid           in     1      clk       west     500 ps
+desc_data            in     64     clk       west     500 ps
+desc_ready           out    1      clk       west     500 ps
+s_axis_tvalid        in     1      clk       west     450 ps
+s_axis_tdata         in     128    clk       west     450 ps
+s_axis_tlast         in     1      clk       west     450 ps
+s_axis_tready        out    1      clk       west     450 ps
+res_valid            out    1      clk       east     550 ps
+res_data             out    64     clk       east     550 ps
+res_ready            in     1      clk       east     550 ps
+ring_clk             in     1      -         south    -
+ring_rst_n           in     1      async     south    -
+ring_in_valid        in     1      ring_clk  south    4 ns
+ring_in_data         in     48     ring_clk  south    4 ns
+ring_in_ready        out    1      ring_clk  south    4 ns
+ring_out_valid       out    1      ring_clk  south    4 ns
+ring_out_data        out    48     ring_clk  south    4 ns
+ring_out_ready       in     1      ring_clk  south    4 ns
+scan_en              in     1      -         south    shift mode
+scan_in              in     16     clk       south    shift mode
+scan_out             out    16     clk       south    shift mode
+===================  =====  =====  ========  =======  =================================
+
+Descriptor
+----------
+
+=======  ===========  =====================================================
+bits     field        meaning
+=======  ===========  =====================================================
+15:0     id           block id, returned in the result
+17:16    wcode        width 8, 16, 32, 64 for codes 0 to 3
+19:18    hcode        height, coded as the width
+23:20    hphase       horizontal phase in 1/16 pel
+27:24    vphase       vertical phase in 1/16 pel
+28       band         curve-table band
+39:29    qlog         log2 of the squared quantizer step, Q6, unsigned
+63:40    lambda       cost per bit, unsigned
+=======  ===========  =====================================================
+
+Result
+------
+
+=======  ===========  =====================================================
+bits     field        meaning
+=======  ===========  =====================================================
+15:0     id           the descriptor's block id
+19:16    pair         chosen pair index 3*v + h (0 to 8)
+20       err          the frame's tlast came early or late
+63:21    cost         best cost, saturated to 2^43 - 1
+=======  ===========  =====================================================
+
+Results leave in descriptor order, one for each descriptor.
+
+Ring messages
+-------------
+
+=======  ===========  =====================================================
+bits     field        meaning
+=======  ===========  =====================================================
+31:0     data         write data, or read data in a response
+39:32    addr         register address
+41:40    status       0 OK, 1 no such register, 2 core in reset,
+                      3 table high half without a staged low half
+43:42    op           0 write, 1 read, 2 response, 3 reserved
+47:44    hop          nodes still to pass before the target
+=======  ===========  =====================================================
+
+The node holds one message. A write or read with ``hop`` zero is executed by
+this unit and leaves as a response (op 2) with the same ``hop`` (zero), the
+address, the status and, for a read, the data; a write's response carries
+the written data. A write or read with a nonzero ``hop`` leaves with ``hop``
+one less and every other field unchanged. A response and op 3 leave
+unchanged. ``ring_in_ready`` is high only while the node's buffer is empty,
+so the node takes the next message only after the previous one has left on
+``ring_out``.
+
+Registers
+---------
+
+========  =============  ====  =========  ===================================
+address   name           kind  reset      contents
+========  =============  ====  =========  ===================================
+0x00      ID             R     49465331   constant
+0x01      CTRL           RW    00000001   bit 0: abandon enable
+0x02      COUNT          R     00000000   bits 15:0 results delivered, bits
+                                          31:16 results delivered with err,
+                                          each wrapping
+0x03      TABLE_INDEX    RW    00000000   bits 6:0: table word to write next
+0x04      TABLE_LOW      W     -          stages bits 31:0 of the word
+0x05      TABLE_HIGH     W     -          bits 63:32; writes the word and
+                                          adds one to TABLE_INDEX
+0x06      STATUS         R     00000000   bit 0: a low half is staged
+========  =============  ====  =========  ===================================
+
+Reads of a write-only register return zero. Writes to a read-only register
+and any access to another address are answered with status 1 and change
+nothing. Unused bits read as zero and ignore writes.
+
+A TABLE_LOW write stores the low half and sets the staging bit. A TABLE_HIGH
+write with the staging bit set writes ``{high, low}`` to table word
+TABLE_INDEX, clears the staging bit and increments TABLE_INDEX (wrapping from
+127 to 0); its response is sent once the word is in the table. Without the
+staging bit, TABLE_HIGH is answered with status 3 and changes nothing. A core
+reset clears the staging bit.
+
+A table write to band b (TABLE_INDEX bit 6) waits while any block with that
+band is between its start by the sequencer and the push of its result, and
+otherwise takes the first cycle with no curve read. A block is therefore
+priced with one table. The host reloads an idle band and then points its
+descriptors at it.
