@@ -125,3 +125,91 @@ band is between its start by the sequencer and the push of its result, and
 otherwise takes the first cycle with no curve read. A block is therefore
 priced with one table. The host reloads an idle band and then points its
 descriptors at it.
+
+Resets at the ports
+-------------------
+
+Each reset acts on the ports of its own domain, with the edges given in the
+ENTRESOL-IFS specification, section Resets.
+
+==============  =====================================  ==========================================
+reset           readies and valids                     dropped
+==============  =====================================  ==========================================
+``rst_n``       ``desc_ready``, ``s_axis_tready`` and  queued descriptors, the partial frame and
+                ``res_valid`` low                      beats already taken, results not yet
+                                                       taken, the staged table half, a table
+                                                       write waiting for its band
+``ring_rst_n``  ``ring_in_ready`` and                  the message in the node, and the response
+                ``ring_out_valid`` low                 to a request already in the core
+==============  =====================================  ==========================================
+
+A ring request in flight at a core reset is answered with status 2 and is
+never executed again. While the core is in reset, the node answers every
+request addressed to it with status 2 at once.
+
+The descriptor source and the stream source are in the unit's reset domain
+and must be reset with ``rst_n``. After a core reset, the first descriptor
+the unit takes is the first of a new sequence, and the first beat is the
+first beat of its frame. A source that kept its place across the reset would
+have the tail of a cut frame paired with the next descriptor, and that block
+would be searched on the wrong pixels with no error flag.
+
+Where requests meet
+-------------------
+
+Curve table
+~~~~~~~~~~~
+
+The table has one port, owned by ``ifs_curve``. Curve reads come first, and a
+table write takes the first cycle with no curve read.
+
+A write to band b waits while any block with that band is between its start
+and the push of its result. A block that starts in the cycle in which the
+write checks its band holds the write back as well. Once the write has been
+issued, a block that starts is priced with the new word, because its first
+curve read comes many cycles later. Writes to the other band do not wait for
+these blocks.
+
+While a write waits for its band, the register interface holds its request,
+so the node keeps the message and ring traffic through this node waits with
+it. A host that reloads a band in use therefore stalls the ring until the
+band is idle.
+
+Loading and search
+~~~~~~~~~~~~~~~~~~
+
+A buffer belongs to one side at a time. The loader owns it until its frame
+has ended, and the sequencer from then until two cycles after the block's
+last source read. ``s_axis_tready`` is low while the loader has no free
+buffer. The loader can take the first beats of a frame (up to 16, all in
+the reference part) before the frame's descriptor is queued, and then waits
+for the descriptor with ``s_axis_tready`` low. The sequencer waits while no
+buffer holds a complete frame.
+
+Results
+~~~~~~~
+
+The sequencer reserves a result entry before it starts a block, and does not
+start one while both entries are reserved or full. A low ``res_ready``
+therefore stops the search at the next block boundary and never drops a
+result. Results leave in descriptor order.
+
+Ring node
+~~~~~~~~~
+
+The node has one buffer, taken by the first message to arrive while it is
+empty. A request for this unit, a request passing through and a response
+from another node are served in that order of arrival. A request for this
+unit keeps the buffer until its response has left on ``ring_out``, so the
+node never holds a request and a response at once.
+
+Errors
+~~~~~~
+
+- Framing. A frame whose ``tlast`` comes early or late gives its block the
+  error flag, and the next frame starts after ``tlast`` unaffected (see the
+  ENTRESOL-IFS specification, section Stream framing and errors).
+- Table staging. A TABLE_HIGH write without a staged low half is answered
+  with status 3 and changes nothing. A core reset clears the staging bit, so
+  a low half written before it must be written again.
+- Unknown register or read-only register written: status 1, nothing changes.

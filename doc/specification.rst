@@ -220,6 +220,31 @@ total                                       15
 The two one-cycle loops, the statistics accumulators and the running cost,
 each hold one adder and one multiplexer.
 
+Pipeline and the h* wait
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pair's pixels pass through these stages, each unit registering its
+outputs:
+
+#. ``ifs_seq`` issues the macro addresses of one window row of a strip.
+#. The macros read, and the read data is captured in the next cycle.
+#. ``ifs_ref_align`` selects LANES+7 pixels and ``ifs_hfilt`` filters them.
+#. ``ifs_vfilt`` shifts the column buffer and filters vertically.
+#. ``ifs_resid`` aligns the source and forms residuals, squares and lane
+   sums.
+#. ``ifs_stats`` accumulates S and E over the subblock.
+#. ``ifs_curve`` and ``ifs_cost`` take the 15 cycles of the abort budget and
+   raise ``hsel_valid`` with slot 2's last subblock.
+
+``Lh`` is the latency of this path for slot 2's last subblock, plus the
+cycle in which the sequencer takes ``hsel_h``. The RTL fixes it, and we
+measure it in the workload run as the block period less ``5*P``. It does not
+depend on the block size. When slot 2 is abandoned, ``hsel_valid`` comes with
+its abort and slot 3 starts earlier.
+
+The throughput goal bounds it: ``(5*1136 + Lh) / 5`` must stay within 2% of
+1,140 cycles, so ``Lh`` may be at most 134 cycles.
+
 Units
 -----
 
@@ -341,3 +366,386 @@ samples the port at its new level:
 
 A transfer that completes at edge 5 of the assertion or earlier is discarded
 with the rest of the domain's state.
+
+Clocks, resets and crossings
+----------------------------
+
+Clocks
+~~~~~~
+
+=========  =========  ========================================================
+clock      frequency  registers
+=========  =========  ========================================================
+clk        1.0 GHz    ports for descriptors, stream and results, datapath,
+                      memories, registers and the core half of the crossing
+ring_clk   100 MHz    ring node and the ring half of the crossing
+=========  =========  ========================================================
+
+The two clocks are asynchronous. Only ``ifs_cdc_handshake`` carries signals
+between them. Every signal it passes is either a toggle or a hold line into a
+two-stage ``ifs_sync``, or a held word that is stable while its toggle is in
+flight.
+
+Reset of each domain
+~~~~~~~~~~~~~~~~~~~~
+
+Either domain can be reset alone, and the other one keeps running. The
+edges at which the readies fall and rise are those under Resets.
+
+A core reset (``rst_n``) acts as follows:
+
+- The descriptor queue is emptied, both buffers are marked empty and the
+  loader forgets any partial frame.
+- The search is abandoned with every pair in flight, and the per-block
+  parameter entries are cleared.
+- Results that have not been taken are dropped, reserved entries included.
+- The table staging bit is cleared, and a table write waiting for its band
+  is dropped.
+- The registers return to their reset values (CTRL 1, TABLE_INDEX 0,
+  COUNT 0).
+- The curve table keeps its contents. The buffers' macros keep stale data,
+  which the next complete frame overwrites before it is read.
+
+A ring reset (``ring_rst_n``) clears the ring node's buffer and the ring half
+of the crossing. The core keeps working: blocks in flight finish and results
+leave as usual. A message held in the node is lost.
+
+While a domain is in reset, the readies and valids of its own ports are low.
+The other domain's ports keep working, except that the ring node answers
+every request addressed to this unit with status 2 while the core is held.
+
+Crossing
+~~~~~~~~
+
+Requests go from the ring node to the registers and responses come back,
+each through a single-entry handshake. The sender holds the word in a
+register and flips a toggle. The toggle reaches the receiver through two
+flip-flops, the receiver takes the word and flips its own toggle, which
+travels back the same way. The node holds one message, so at most one
+request is in flight.
+
+A reset of either half starts a reset handshake. The resetting half raises a
+hold line, the other half sees it through a synchronizer, clears its own
+toggles and acknowledges. Only then does the resetting half clear its
+toggles and drop the hold. Neither half can therefore take a cleared toggle
+for a new transfer, and a request is never replayed, however short the
+reset. A reset that comes while the other half still acknowledges an
+earlier hold waits until that acknowledge has fallen.
+
+Requests in flight at a reset are answered or dropped, never replayed:
+
+- At a core reset, a request that has crossed or waits to cross is answered
+  with status 2 (core in reset). The request may have taken effect before
+  the reset (a TABLE_HIGH may have written its word), so a host that needs
+  it reads back and repeats it.
+- At a ring reset, the request and its response are dropped. A request that
+  the core has already taken is completed there, and its response is
+  discarded at the crossing.
+
+Reset of the sources
+~~~~~~~~~~~~~~~~~~~~
+
+The descriptor source and the stream source belong to the unit's reset
+domain and must be reset with ``rst_n``. After a core reset both restart at
+the first descriptor and at the first beat of a new frame. The unit cannot
+tell the tail of a frame cut by the reset from a new frame, so a source that
+kept its place would have that tail paired with the next descriptor, and a
+block would be searched on another block's pixels with no error flag.
+
+Clock gating and scan
+---------------------
+
+Clock gating
+~~~~~~~~~~~~
+
+The datapath registers (loader beat registers, filters, residuals,
+statistics and the curve and cost stages) sit behind ``ifs_clock_gate``
+cells, the kit's integrated clock gate. Each enable is the group's own
+enable ORed with the unit's internal reset, so a synchronous reset reaches
+every register whatever the datapath is doing. The control registers, the
+queue pointers, every ready and valid register, the reset synchronizers and
+the crossing run on the free clock.
+
+The gate's test enable is ``scan_en``, so every flop is clocked in shift. The
+gated nets are listed for the tree builder (see Clock tree).
+
+Scan
+~~~~
+
+- There are 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at
+  10 ns with ``scan_en`` high.
+- No chain mixes clocks. Chains 0 to 14 hold the core-clock flops, balanced
+  by length, and chain 15 holds the ring-clock flops.
+- Scan flops are SDFH cells, which have only the inverted output QN, so
+  every stage inverts. The pattern generator takes the polarity of each
+  flop from its place in the chain.
+- No chain ends on the first stage of a synchronizer.
+- The memory wrappers hold ``ce_in`` and ``we_in`` low while ``scan_en`` is
+  high. A shift neither reads nor writes a macro, and the curve table
+  survives it.
+- The flow's constraints leave ``scan_en`` free, so shift paths behind the
+  clock gates get hold repair. Sign-off checks hold in shift at the fast
+  corner.
+
+Floorplan
+---------
+
+The block is landscape, about 1.5:1, at a starting utilization of 54%
+(cell and macro area over core area). The outline follows from the areas
+below, with the cell area taken at an average of 0.13 um\ :sup:`2` a cell
+(ASAP7 rows are 0.27 um high, and our mix of about one scan flop of 1.35 um
+in five cells with gates of 0.2 to 0.5 um averages 0.49 um in width).
+
+==========================  ===========================  ================
+item                        size                         area (um\ :sup:`2`)
+==========================  ===========================  ================
+fakeram_256x128, 8          16.72 x 84.0 um each         11,236
+fakeram7_128x64, 1          16.72 x 21.6 um              361
+cells, about 50,000         0.13 um\ :sup:`2` each       6,500
+total                                                    18,097
+core at 54%                                              33,513
+==========================  ===========================  ================
+
+A square-root split at 1.5:1 gives 224 x 150 um. The macro row is a little
+wider (4 x (2 x 16.72 + 15) + 15 + 16.72 = 225.5 um), so it sets the width,
+and the core is about 225.5 x 149 um.
+
+Macros
+~~~~~~
+
+- The eight 256x128 macros form a row along the north edge, as four pairs
+  whose signal pins face each other across a shared channel of about 15 um.
+  From west to east the pairs are buffer 0 window, buffer 1 window, buffer 0
+  source and buffer 1 source. Neighbouring pairs stand back to back.
+- The kit's macro has its pins on the west edge, with clock, address and
+  control at the north end. The west macro of a pair is placed S and the
+  east one FS, so both have their signal pins on the channel and their
+  clock, address and control pins at the south end, next to the logic.
+- The curve table sits at the east end of the row, 15 um east of the last
+  pair, above the curve and cost logic, with its clock pin at its south end.
+- Rows beside a macro are kept clear for half a channel, and rows below the
+  row for 2.16 um.
+
+Logic band
+~~~~~~~~~~
+
+Below the macros a band about 62 um high holds the datapath in the order of
+the data, from west to east:
+
+#. input registers, the descriptor queue and the loader;
+#. reference alignment and the horizontal filters;
+#. the column buffer and the vertical filters;
+#. residuals and statistics;
+#. curve, cost and the result queue.
+
+The ring node, its crossing and the registers lie along the south edge.
+
+Pins
+~~~~
+
+=================================  ======================================
+ports                              edge
+=================================  ======================================
+``s_axis_*``, ``desc_*``           west
+``res_*``                          east, lower part
+``ring_*``, ``rst_n``              south
+``scan_*``                         south
+``clk``                            south, at the southwest corner
+=================================  ======================================
+
+Clock tree
+----------
+
+The root is the ``clk`` pin at the southwest corner. A trunk runs about
+150 um to the centre of the logic band (112 um east and 31 um north). From
+there a delay-matched H-tree reaches taps across the band and under the
+macro row, with the tap delays within about 20 ps of each other. The tree
+builder then balances every leaf net from the taps, each gated net listed as
+a leaf net of its own, since a clock gate driving 16 flops adds about 90 ps
+to its branch.
+
+The trunk and the H-tree arms are routed on M5 and M7 with a non-default
+rule (double width and spacing). Clock wires are estimated with the M5
+resistance of about 19 ohm/um rather than the platform's 51 ohm/um. For the
+150 um trunk that is 2.9 kohm and 26 fF, an Elmore delay of 37 ps for the
+bare wire, where the stock estimate gives 99 ps.
+
+Flipping the 256x128 macros brings their clock pins to about 65 um above the
+core's south edge, within about 135 um of the band centre. Unflipped, the
+farthest of them would be about 330 um of wire from the corner. The table's
+clock pin lies at its south end, about 127 um up on the east side and about
+190 um from the band centre, so it is served by a tap of its own.
+
+==============================  ===========  ===========
+figure at SS                    limit        estimate
+==============================  ===========  ===========
+insertion delay                 350 ps       290 ps
+skew                            80 ps
+H-tree tap spread               20 ps
+==============================  ===========  ===========
+
+The ring clock has its own small tree from its pin on the south edge.
+
+Power
+-----
+
+- Rails on M1 and M2 follow the rows.
+- Straps on M5 and M6 cover the whole core, the macros included.
+- A mesh on M8 and M9 carries no signals. Signals are routed up to M7.
+
+The static IR drop is at most 2% of the supply on each rail (VDD and VSS),
+with 4 mW drawn by each 256x128 macro and 2 mW by the table.
+
+==============================  ==========
+load at TT, 1.0 GHz             power
+==============================  ==========
+eight 256x128 macros            32 mW
+curve table                     2 mW
+logic and clock tree            51 mW
+total                           85 mW
+==============================  ==========
+
+At 0.7 V, 85 mW is 121 mA. A drop of 14 mV on each rail allows about
+0.115 ohm from the supply points to the farthest cell, rail by rail.
+
+Budgets
+-------
+
+Area and cells
+~~~~~~~~~~~~~~
+
+- Macros take 11,597 um\ :sup:`2`, 35% of the core.
+- We plan about 50,000 placed cells at LANES = 4, a margin of two against
+  the specified limit of 100,000.
+- Hold repair is part of that count. The macros' inputs need about 50 ps
+  of hold at every corner, about five buffers on each of the 1,177 macro
+  inputs (138 on each 256x128 macro and 73 on the table), and shift paths
+  need about 0.28 buffers a scan flop. Together we expect 5,000 to 7,500
+  cells, with the kit's HB delay cells allowed.
+- LANES is set from the synthesis count plus the hold growth measured in a
+  trial placement, so that the placed count stays within the plan.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT cells are used without restriction. SLVT cells make up at most 32% of the
+cells.
+
+Timing
+~~~~~~
+
+- Setup is closed at SS, 0.63 V and 100 C, hold at every corner.
+- On-chip variation is a 5% derate, early and late, on cells and nets (10%
+  on the macros, which have a typical view only).
+- The uncertainty is 30 ps for setup and 8 ps for hold.
+- A stage holds about 25 to 30 simple gate levels, or one 16-bit adder and
+  a multiplexer.
+- The curve and cost pipeline has its fixed budget of 16 cycles, of which
+  15 are used (see Abort budget).
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers. The share
+outside the block is given in the interface description. What is left
+inside holds the port buffer, the wire and either the first register's setup
+or the last register's clock-to-output, less the uncertainty.
+
+================  =========  ======================
+ports             outside    inside, after 30 ps
+================  =========  ======================
+``desc_*``        500 ps     470 ps
+``s_axis_*``      450 ps     520 ps
+``res_*``         550 ps     420 ps
+``ring_*``        4 ns       5.97 ns (10 ns period)
+``scan_*``        4 ns       5.97 ns (shift)
+================  =========  ======================
+
+The registers at the ports must be clocked close to the mean arrival, within
+the window that sign-off checks, which is why the taps are matched to 20 ps.
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model is a Python package (``model``). It computes the
+prediction, the subblock statistics in subblock order, the curve model with
+its clamps, the five slots with h*, ties and abandonment, and the result
+word, bit-exactly as under Function. It also builds the frames and
+descriptors. ``python3 -m model.selftest`` checks the filter sums, the
+phase-0 identity, the variance, the clamps and a small example worked by
+hand. ``python3 -m model.gen_cases`` writes the testbench vectors under
+``tests/cases``, one folder a run, and checks that each case has the
+property it is meant to have.
+
+The vectors load a default curve table. Knot k lies at a ratio
+x = 2^(k/2 - 16). The rate is 0.5 s log2(1 + x/a) bits a pixel, rising from
+zero, and the distortion factor is 1/(1 + x/b), falling from 1.0 (Q15 32768)
+towards zero. Band 0 takes s = 1, a = 1/4 and b = 1/12, band 1 takes
+s = 1.25, a = 1/2 and b = 1/8. The slope fields hold the next knot less this
+one, and knot 63 has slopes of zero.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The testbench runs each case once and compares every result with the
+model's. All runs together must finish in under 40 s.
+
+==============  ==============================================================
+run             what it shows
+==============  ==============================================================
+sizes           all 16 sizes with phases (0,0), (0,x), (x,0) and (x,y)
+workload        twelve 64x64 blocks back to back with no abandoned slot, and
+                the throughput figure
+abandon         slot 1 abandoned at its last subblock while slot 2 is the
+                cheapest, early aborts in slots 1 to 4
+reload          band 1 rewritten while band-0 blocks run, then blocks on both
+                bands
+ring            register map, status codes, hop counts, pass-through
+                messages, table staging across a core reset, a two-cycle core
+                reset right after a ring write
+core_reset      a core reset in mid-frame, then both sources restarted with
+                every later result checked, and a core reset while idle
+ring_reset      ring resets while blocks run, every result checked
+backpressure    ``res_ready`` low across at least ten 8x8 blocks, each result
+                delivered once and in order
+tlast           early tlast in the reference and in the source part, late
+                tlast, each followed by a normal block
+stream          a stream that is never throttled, mixed sizes, and blocks n,
+                n+2 and n+4 through one buffer with complemented pixels
+extremes        exact prediction, zero and extreme variance, lambda 0 and
+                2^24-1 with a saturated cost, qlog 0 and 2047, knot
+                boundaries, rate and distortion clamps
+random          random sizes, phases and parameters
+==============  ==============================================================
+
+Every run also checks the ready edges around each reset it applies and an
+access in the first cycle after it.
+
+Throughput
+~~~~~~~~~~
+
+The workload run measures the cycles from the first result to the last and
+prints the cycles per pair as the figure ``cycles_per_pair``, together with
+LANES. At LANES = 4 the figure must be ``(5*1136 + Lh) / 5`` and lie within
+2% of 1,140 (1,117.2 to 1,162.8).
+
+A block of any size without abandonment takes ``5*P(W, H) + Lh`` cycles when
+its frame and a result entry are ready in time. The sizes run checks this for
+mixed sizes with the abandon enable of CTRL cleared, which leaves every
+result unchanged.
+
+Flow runs
+~~~~~~~~~
+
+These belong to the implementation flow and sign-off:
+
+- gate-level simulation of every run from random start states and from all
+  ones, and a four-state simulation of both resets;
+- a shift simulation in which the curve table is unchanged afterwards;
+- the skew and insertion script right after the clock tree, at SS;
+- the port-window check at sign-off;
+- the cell count of a trial placement, hold repair included;
+- hold in shift mode at the fast corner.

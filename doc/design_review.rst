@@ -1,0 +1,192 @@
+ENTRESOL-IFS design review
+==========================
+
+The design review of the plan gave nineteen findings, and two more came up
+while the vectors and the interface were written. Each has a fix in the
+specification or the interface description, and a testbench run or a flow
+run that shows it.
+
+High findings can corrupt, lose or misprice results in ordinary traffic, or
+miss a sign-off limit by far. Medium findings need a rarer event, or a later
+check would catch them. The testbench runs are sizes, workload,
+abandon, reload, ring, core_reset, ring_reset, backpressure, tlast, stream,
+extremes and random. Flow runs are named by what they check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 25 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-01
+     - Slot 1 is abandoned at its last subblock, and its abort reaches the
+       sequencer while slot 2 is issuing. Without tags the sequencer stops
+       slot 2, which may be the cheapest pair.
+     - high
+     - Beats, costs and aborts carry a tag of block and slot. The sequencer
+       acts on an abort only for the pair it is issuing.
+     - abandon (block 0 and block 1)
+     - test ready, run pending
+   * - DR-02
+     - The throughput was stated for 64x64 blocks only. Every block waits
+       about 47 cycles for h*, which weighs far more on small blocks.
+     - medium
+     - The figure is defined on 64x64 blocks back to back, and the cycles of
+       every size are given as ``5*P + Lh``.
+     - workload (figure ``cycles_per_pair``), sizes against the formula
+     - test ready, run pending
+   * - DR-03
+     - A table reload during traffic prices one block with words of two
+       tables.
+     - medium
+     - A write to band b waits while a block on band b is in flight.
+     - reload
+     - test ready, run pending
+   * - DR-04
+     - The next node consumes a response meant for the host.
+     - medium
+     - A response is forwarded unchanged, op included.
+     - ring (nonzero hop and pass-through responses)
+     - test ready, run pending
+   * - DR-05
+     - A short core reset makes the core see the last ring request again and
+       execute it twice.
+     - high
+     - Reset handshake in the crossing. Toggles are cleared only after the
+       other half has acknowledged.
+     - ring (two-cycle core reset right after a write, a read in the first
+       cycle after it returns the default and no extra response comes)
+     - test ready, run pending
+   * - DR-06
+     - A synchronous reset never reaches registers behind a closed clock
+       gate, which keep stale state.
+     - high
+     - Control and readies run on the free clock. Every gate enable includes
+       the reset.
+     - core_reset (reset while idle, then a block), gate-level simulation
+       from random starts, four-state reset simulation
+     - test ready, run pending
+   * - DR-07
+     - The ready windows at the ports around a reset are undefined, so a
+       transfer near a reset edge may or may not count.
+     - medium
+     - Readies are reset by the same stage as the logic, and the edges are
+       stated.
+     - core_reset, ring_reset, ring (edges and an access in the first cycle
+       after each reset)
+     - test ready, run pending
+   * - DR-08
+     - A core reset between the two halves of a table word leaves a half
+       staged, and the next high half writes a wrong word.
+     - medium
+     - A staging bit, cleared by a core reset. A high half without it is
+       answered with status 3.
+     - ring (low half, core reset, high half gives status 3 and the table is
+       unchanged)
+     - test ready, run pending
+   * - DR-09
+     - Results have no back-pressure path, and a result is lost when
+       ``res_ready`` stays low.
+     - high
+     - The sequencer reserves a result entry before it starts a block.
+     - backpressure (``res_ready`` low across ten 8x8 blocks, every result
+       once and in order)
+     - test ready, run pending
+   * - DR-10
+     - A late ``tlast`` shifts the framing of every later block.
+     - medium
+     - Frames are delimited by ``tlast``, and an early or late one sets the
+       error flag of its own block only.
+     - tlast
+     - test ready, run pending
+   * - DR-11
+     - A buffer is released before its last source read, and a fast stream
+       overwrites it while it is still read.
+     - medium
+     - Release two cycles after the last source read.
+     - stream (never throttled)
+     - test ready, run pending
+   * - DR-12
+     - A scan shift toggles the memories' enables, which writes and wipes
+       the macros, the curve table included.
+     - medium
+     - The wrappers gate ``ce_in`` and ``we_in`` with ``scan_en``.
+     - shift simulation with the table unchanged afterwards
+     - not yet run
+   * - DR-13
+     - The kit's 256x128 model ORs a write into the old word, so a test can
+       pass on a model that real memory would fail.
+     - medium
+     - Own memory models that overwrite.
+     - stream (blocks n, n+2 and n+4 through one buffer with complemented
+       pixels)
+     - test ready, run pending
+   * - DR-14
+     - Zero variance has no logarithm, and a large variance overflows the
+       knot index into the other band.
+     - medium
+     - Zero variance goes to knot 0 with fraction 0. The index is clamped
+       before the band is added.
+     - extremes (exact prediction, extreme variance)
+     - model and vectors done, run pending
+   * - DR-15
+     - A clock trunk from the corner along the band breaks the skew limit
+       and the port window.
+     - high
+     - Trunk to the band centre, a delay-matched H-tree, flipped macros.
+     - skew and insertion script after the tree, port-window check at
+       sign-off
+     - not yet run
+   * - DR-16
+     - Clock gates unbalance a hand-built tree. A gate driving 16 flops adds
+       about 90 ps to its branch.
+     - high
+     - The tree builder balances each leaf net, with the gated nets listed.
+     - skew script right after the tree
+     - not yet run
+   * - DR-17
+     - Insertion to the far macro clock pins is too long, 330 um of wire
+       unflipped and up to 480 ps with the stock wire estimate.
+     - medium
+     - Flipped macros, trunk on M5 and M7 with a non-default rule, clock
+       wires estimated with the M5 resistance.
+     - insertion script at SS
+     - not yet run
+   * - DR-18
+     - Hold buffers use up the cell allowance. About five a macro input over
+       1,177 inputs and 0.28 a scan flop make 5,000 to 7,500 cells.
+     - medium
+     - LANES is set from the synthesis count plus the measured growth, and
+       the kit's HB delay cells are allowed.
+     - cell count of a trial placement
+     - not yet run
+   * - DR-19
+     - Hold in shift behind the clock gates is never repaired when the flow
+       holds ``scan_en`` at 1.
+     - medium
+     - The flow's constraints leave ``scan_en`` free.
+     - hold in shift at the fast corner at sign-off
+     - not yet run
+   * - DR-20
+     - After a core reset in mid-frame, the tail of the cut frame is paired
+       with the next descriptor, and a later block is searched on another
+       block's pixels with no flag.
+     - high
+     - The descriptor and stream sources are reset with ``rst_n``, a rule of
+       the interface.
+     - core_reset (reset in mid-frame, both sources restarted at the
+       barriers, every later result checked)
+     - test ready, run pending
+   * - DR-21
+     - The curve index had no origin or knot spacing, and clamping kept a
+       wrong fraction. A variance just below the squared step was priced
+       near knot 1.
+     - high
+     - Knot 0 lies at a ratio of 2^-16, knots are half an octave apart, and
+       the fraction is zero whenever the index is clamped.
+     - extremes and sizes against the model
+     - model and vectors done, run pending
