@@ -182,8 +182,9 @@ therefore takes
    P(W, H) = (H + 7) * W / LANES   issue cycles (1,136 for 64x64 at LANES = 4)
 
 Slots 0 to 2 of a block are issued back to back. Slot 3 waits until slot 2
-has completed or been abandoned, so that h* is known: the wait is the
-pipeline latency ``Lh`` from slot 2's last issue cycle to slot 3's first.
+has completed or been abandoned, so that h* is known: ``Lh`` idle cycles lie
+between slot 2's last issue cycle and slot 3's first (28 at every LANES
+setting).
 Slot 4 follows slot 3 at once, and the next block's slot 0 follows slot 4 at
 once when its frame is loaded and a result entry is free. A block without
 abandonment takes ``5*P + Lh`` cycles; ``Lh`` is given with the pipeline
@@ -236,10 +237,14 @@ outputs:
 #. ``ifs_curve`` and ``ifs_cost`` take the 15 cycles of the abort budget and
    raise ``hsel_valid`` with slot 2's last subblock.
 
-``Lh`` is the latency of this path for slot 2's last subblock, plus the
-cycle in which the sequencer takes ``hsel_h``. The RTL fixes it, and we
-measure it in the workload run as the block period less ``5*P``. It does not
-depend on the block size. When slot 2 is abandoned, ``hsel_valid`` comes with
+The latencies, counted from the cycle in which the sequencer issues a beat,
+are: window pixels 3 cycles later, intermediate pixels 6, prediction 9, lane
+sums 12 and the subblock sums (``sb_valid``) 13. ``ifs_curve`` delivers the
+interpolated rate and factor 10 cycles after ``sb_valid`` and ``ifs_cost``
+its abort, ``hsel_valid`` and ``res_push`` 15 cycles after it. The sequencer
+starts slot 3 in the cycle after ``hsel_valid``, so ``Lh = 13 + 15 = 28``
+idle cycles. We also measure it in the workload run as the block period less
+``5*P``. It does not depend on the block size or LANES. When slot 2 is abandoned, ``hsel_valid`` comes with
 its abort and slot 3 starts earlier.
 
 The throughput goal bounds it: ``(5*1136 + Lh) / 5`` must stay within 2% of
