@@ -509,6 +509,17 @@ def build_reload(case):
     rng = case.rng
     case.table1 = band1_table(case.table0)
     require(case.table1[m.KNOTS:] != case.table0[m.KNOTS:], "band 1 changes")
+    # a band-1 block in flight when the reload starts: the writes wait, and it keeps the old band 1
+    # Its ratios sit on knots that the reload writes within the block's 5,700 cycles.
+    for attempt in range(400):
+        block = case.make_block(64, 64, "xy", band=1, qlog=rng.randint(700, 1100), sigma=2.0,
+                                src_style=f"pair{rng.choice((6, 7, 8))}")
+        old = m.search(block, case.table0)
+        knots = [c.knot for s in old.slots for c in s.subblocks]
+        if max(knots) <= 24 and old.pair >= 6 and old.word != m.search(block, case.table1).word:
+            break
+        case.used_ids.discard(block.ident)
+    case.add(block, case.table0)
     for width, height in ((64, 64), (32, 64), (64, 32), (32, 32), (16, 16)):
         case.add(case.make_block(width, height, "xy", band=0), case.table1)
     case.set_barrier()
@@ -525,7 +536,14 @@ def build_reload(case):
             require(old.word != e.result.word, "band 1 blocks tell the tables apart")
     before = case.entries[:case.desc_barrier]
     after = case.entries[case.desc_barrier:]
-    require(all(e.block.band == 0 for e in before), "only band 0 before the barrier")
+    require(max(c.knot for s in before[0].result.slots for c in s.subblocks) <= 24,
+            "the first block uses only knots 0 to 24")
+    require(before[0].result.pair >= 6, "the first block chooses its slot-4 pair")
+    require(before[0].block.band == 1 and before[0].table is case.table0,
+            "the first block is on band 1 and priced with the old table")
+    require(m.search(before[0].block, case.table1).word != before[0].result.word,
+            "the first block tells the tables apart")
+    require(all(e.block.band == 0 for e in before[1:]), "only band 0 after it, before the barrier")
     require({e.block.band for e in after} == {0, 1}, "both bands after the barrier")
     case.notes.append("Words 0 to 63 of table1 repeat table0; words 64 to 127 are the new band 1.")
 
@@ -681,6 +699,19 @@ def build_extremes(case):
         case.add(m.Block(case.new_id(), width, height, hphase, vphase, 0, qlog, rng.randint(0, 3000),
                          ref, src, f"pair 0 plus a checkerboard of {amplitude}"))
 
+    # tiny variances: unit pixels above the prediction give V = 1, 2 and 3 in every subblock
+    for count in (1, 2, 3):
+        hphase, vphase = random_phase(rng, "xy")
+        ref = ranged(16, 16, 100, 900)
+        pattern = np.zeros((16, 16), dtype=int)
+        for row in (0, 8):
+            for column in (0, 8):
+                for i in range(count):
+                    pattern[row + i, column + 2 * i] = 1
+        src = m.predict_pair(ref, 0, hphase, vphase) + pattern
+        case.add(m.Block(case.new_id(), 16, 16, hphase, vphase, 0, 100, rng.randint(100, 3000),
+                         ref, src, f"pair 0 plus {count} unit pixels a subblock"))
+
     seen_u = set()
     fractions = set()
     zero_variance = False
@@ -697,6 +728,9 @@ def build_extremes(case):
         dist_low |= c.dist_raw < 0
         dist_high |= c.dist_raw > 0xFFFF
     require(zero_variance, "zero variance reached")
+    chosen = [c.variance for e in case.entries for s in e.result.slots if s.pair == e.result.pair
+              for c in s.subblocks]
+    require({1, 2, 3} <= set(chosen), "variances 1, 2 and 3 in a chosen pair")
     require(min(seen_u) < 0 and max(seen_u) > 2047, "both clamps of u hit")
     require({-1, 0, 1, 2047, 2048} <= seen_u, "u at -1, 0, 1, 2047 and 2048")
     require({0, 31} <= fractions, "fractions 0 and 31 inside the range")
