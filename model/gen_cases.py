@@ -501,51 +501,64 @@ def build_abandon(case):
                       " with slot 2 the cheapest.")
 
 
-def band1_table(base):
-    return base[:m.KNOTS] + m.curve_band(1.6, 1.0, 0.3)
+def reload_table():
+    return m.curve_band(0.8, 0.3, 0.2) + m.curve_band(1.6, 1.0, 0.3)
+
+
+def in_flight_block(case, band, table_old, table_new):
+    """A 64x64 block that chooses its slot-4 pair on knots 0 to 24, which a reload writes while
+    the block runs, and whose result tells the two tables apart."""
+    rng = case.rng
+    for attempt in range(400):
+        block = case.make_block(64, 64, "xy", band=band, qlog=rng.randint(700, 1100), sigma=2.0,
+                                src_style=f"pair{rng.choice((6, 7, 8))}")
+        old = m.search(block, table_old)
+        knots = [c.knot for s in old.slots for c in s.subblocks]
+        if max(knots) <= 24 and old.pair >= 6 and old.word != m.search(block, table_new).word:
+            return block
+        case.used_ids.discard(block.ident)
+    require(False, f"a band-{band} block for the in-flight reload")
 
 
 def build_reload(case):
     rng = case.rng
-    case.table1 = band1_table(case.table0)
+    case.table1 = reload_table()
+    merged = case.table0[:m.KNOTS] + case.table1[m.KNOTS:]
     require(case.table1[m.KNOTS:] != case.table0[m.KNOTS:], "band 1 changes")
-    # a band-1 block in flight when the reload starts: the writes wait, and it keeps the old band 1
-    # Its ratios sit on knots that the reload writes within the block's 5,700 cycles.
-    for attempt in range(400):
-        block = case.make_block(64, 64, "xy", band=1, qlog=rng.randint(700, 1100), sigma=2.0,
-                                src_style=f"pair{rng.choice((6, 7, 8))}")
-        old = m.search(block, case.table0)
-        knots = [c.knot for s in old.slots for c in s.subblocks]
-        if max(knots) <= 24 and old.pair >= 6 and old.word != m.search(block, case.table1).word:
-            break
-        case.used_ids.discard(block.ident)
-    case.add(block, case.table0)
+    require(case.table1[:m.KNOTS] != case.table0[:m.KNOTS], "band 0 changes")
+
+    # Band 1 is reloaded while the first block, on band 1, is in flight: the writes wait for it.
+    case.add(in_flight_block(case, 1, case.table0, case.table1), case.table0)
     for width, height in ((64, 64), (32, 64), (64, 32), (32, 32), (16, 16)):
-        case.add(case.make_block(width, height, "xy", band=0), case.table1)
+        case.add(case.make_block(width, height, "xy", band=0), case.table0)
     case.set_barrier()
+
     for width, height, band in ((32, 32, 1), (16, 8, 0), (64, 16, 1), (8, 8, 1), (32, 16, 0), (16, 32, 1)):
         for attempt in range(50):
             block = case.make_block(width, height, "xy", band=band, sigma=rng.choice((6.0, 20.0)))
-            if band == 0 or m.search(block, case.table0).word != m.search(block, case.table1).word:
+            if band == 0 or m.search(block, case.table0).word != m.search(block, merged).word:
                 break
             case.used_ids.discard(block.ident)
-        case.add(block, case.table1)
+        case.add(block, merged)
+
+    # Band 0 is reloaded while the last block, on band 0, is in flight.
+    case.add(in_flight_block(case, 0, merged, case.table1), merged)
+
     for e in case.entries[case.desc_barrier:]:
         if e.block.band == 1:
             old = m.search(e.block, case.table0)
             require(old.word != e.result.word, "band 1 blocks tell the tables apart")
     before = case.entries[:case.desc_barrier]
     after = case.entries[case.desc_barrier:]
-    require(max(c.knot for s in before[0].result.slots for c in s.subblocks) <= 24,
-            "the first block uses only knots 0 to 24")
-    require(before[0].result.pair >= 6, "the first block chooses its slot-4 pair")
     require(before[0].block.band == 1 and before[0].table is case.table0,
             "the first block is on band 1 and priced with the old table")
-    require(m.search(before[0].block, case.table1).word != before[0].result.word,
-            "the first block tells the tables apart")
+    require(after[-1].block.band == 0 and after[-1].table is merged,
+            "the last block is on band 0 and priced with the old band 0")
     require(all(e.block.band == 0 for e in before[1:]), "only band 0 after it, before the barrier")
     require({e.block.band for e in after} == {0, 1}, "both bands after the barrier")
-    case.notes.append("Words 0 to 63 of table1 repeat table0; words 64 to 127 are the new band 1.")
+    case.notes.append("table1 holds a new band 0 and a new band 1. The testbench reloads band 1 while"
+                      " the first block runs and band 0 while the last block runs; both keep the old"
+                      " contents of their band.")
 
 
 def build_core_reset(case):

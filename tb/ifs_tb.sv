@@ -916,7 +916,19 @@ module ifs_tb;
       end
     join
     clk_step();
-    send_blocks(desc_barrier, desc_total, beat_barrier, beat_total, 1'b1, 1'b1);
+    fork
+      send_blocks(desc_barrier, desc_total, beat_barrier, beat_total, 1'b1, 1'b1);
+      begin
+        // The last block is on band 0 and must have started, so that the band-0 reload waits for
+        // it and the block is priced with the old band 0.
+        while (result_index < desc_total - 1 || beats_taken < beat_total)
+          clk_step();
+        repeat (20)
+          clk_step();
+        table_load(0, 64, 1'b1);
+        $display("band 0 reloaded at t=%0.1f ns with %0d of %0d results taken", $realtime, result_index, desc_total);
+      end
+    join
     wait_results(desc_total);
   endtask
 
