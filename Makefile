@@ -1,0 +1,126 @@
+TOP := ifs
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+# SOURCES
+RTL_LIST ?= rtl/files.f
+RTL_FILES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(RTL_LIST))
+FLOW_SDC := constraints/flow.sdc
+
+# KIT
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+NLDM := $(ASAP7)/lib/NLDM
+kit_libs = $(NLDM)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+SYNTH_LIBS := $(call kit_libs,LVT,SS)
+PNR_LIBS := $(call kit_libs,LVT,SS) $(call kit_libs,SLVT,SS)
+FAST_LIBS := $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF)
+MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_128x64.lib
+SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_128x64.lef
+PNR_LEFS := $(SYNTH_LEFS) $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Flops without a scan twin, latches, scan flops and clock gates stay out of synthesis, as do the
+# platform's small sizes.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*
+# Layout frees the HB delay cells for hold repair, and lets scan flops be resized.
+PNR_DONT_USE := $(filter-out HB%,$(shell zcat -f $(NLDM)/asap7sc7p5t_*_[LS]*VT_SS_*.lib* | \
+  sed -n 's/^\s*cell\s*(\(\S*x1\?p[0-9]*\S*_ASAP7_75t_S\?L\))\s*{.*/\1/p' | sort -u)) \
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
+
+# FOLDERS
+BUILD := build/flow
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+REPORT_DIR := $(BUILD)/reports
+ORFS_WORK := $(CURDIR)/$(BUILD)
+RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
+LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
+
+# STOCK FLOW
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
+  YOSYS_EXE=$(shell command -v yosys) IFS_ROOT=$(CURDIR) IFS_BUILD=$(CURDIR)/$(BUILD) \
+  DONT_USE_CELLS="$(PNR_DONT_USE)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+FLOW_INPUTS := flow/config.mk $(FLOW_SDC) Makefile tools/tools.mk
+
+.PHONY: all synth floorplan place ci-place check-floorplan equivalence clean
+all: place
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/ifs.v
+
+$(SYNTH_DIR)/ifs.v: $(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(RTL_LIST),$(FLOW_SDC),$(SYNTH_DIR))
+	python3 scripts/cell_count.py $@ --lef $(SYNTH_LEFS) | tee $(SYNTH_DIR)/count.txt
+
+# FLOORPLAN
+floorplan: $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.def
+
+$(FLOORPLAN_DIR)/outline.mk: $(SYNTH_DIR)/ifs.v flow/floorplan.py
+	python3 flow/floorplan.py --netlist $< --lef $(PNR_LEFS) --out $(FLOORPLAN_DIR)
+
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/ifs.v $(FLOORPLAN_DIR)/outline.mk $(FLOW_INPUTS)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/ifs.v $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/pdn.tcl flow/scan_swap.tcl
+	$(ORFS) do-floorplan
+
+# PLACEMENT
+place: $(RESULTS)/3_place.odb $(BUILD)/placed.def $(REPORT_DIR)/place.txt
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(BUILD)/%.def: flow/write_def.tcl
+	mkdir -p $(dir $@)
+	IFS_IN=$(filter %.odb,$^) IFS_OUT=$@ $(PNR_RUN) flow/write_def.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+$(BUILD)/floorplan.def: $(RESULTS)/2_floorplan.odb
+$(BUILD)/gp.def: $(RESULTS)/3_3_place_gp.odb
+$(BUILD)/placed.def: $(RESULTS)/3_place.odb
+
+$(REPORT_DIR)/place.txt: $(RESULTS)/3_place.odb flow/report_place.tcl constraints/func.sdc $(SYNTH_DIR)/ifs.v
+	mkdir -p $(REPORT_DIR)
+	IFS_IN=$< IFS_OUT=$@ IFS_SYNTH_COUNT=$(SYNTH_DIR)/count.txt IFS_FUNC_SDC=constraints/func.sdc IFS_PLATFORM=$(ASAP7) \
+	  IFS_SLOW_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" IFS_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	  $(PNR_RUN) flow/report_place.tcl >$@.log 2>&1 || \
+	  (tail -30 $@.log; exit 1)
+	cat $@
+
+check-floorplan: $(BUILD)/placed.def
+	python3 scripts/check_floorplan.py --def $< --lef $(PNR_LEFS) --config flow/config.mk \
+	  --floorplan $(FLOORPLAN_DIR)/floorplan.json
+
+# CI
+ci-place: $(BUILD)/gp.def
+	python3 scripts/check_logs.py $(wildcard $(LOGS)/1_*.log $(LOGS)/2_*.log $(LOGS)/3_[123]_*.log)
+	IFS_IN=$(RESULTS)/2_floorplan.odb $(PNR_RUN) flow/check_grid.tcl >$(BUILD)/check_grid.log 2>&1 || \
+	  (tail -30 $(BUILD)/check_grid.log; exit 1)
+	IFS_IN=$(RESULTS)/3_3_place_gp.odb IFS_SDC=$(FLOW_SDC) IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" IFS_PLATFORM=$(ASAP7) \
+	  $(PNR_RUN) flow/check_place.tcl >$(BUILD)/check_place.log 2>&1 || \
+	  (tail -30 $(BUILD)/check_place.log; exit 1)
+	python3 scripts/check_floorplan.py --global-placement --def $(BUILD)/gp.def --lef $(PNR_LEFS) --config flow/config.mk \
+	  --floorplan $(FLOORPLAN_DIR)/floorplan.json
+	signoff run signoff/ifs.toml --early $(BUILD)/gp.def
+	$(MAKE) equivalence
+
+# The netlist of the last placed step, against the RTL.
+equivalence: $(BUILD)/gp.v
+	$(call equivalence,$(realpath $(BUILD))/gp.v,$(realpath $(BUILD))/equivalence)
+
+$(BUILD)/gp.v: $(RESULTS)/3_3_place_gp.odb flow/write_verilog.tcl
+	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/write_verilog.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+clean:
+	rm -rf $(BUILD)

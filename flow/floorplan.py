@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from lefdef import plain, read_lef  # noqa: E402
+
+UTILIZATION = 0.54
+ASPECT = 1.5
+CHANNEL = 15.0          # between the two macros of a pair, and west of the curve table
+HALO_X = 7.5            # rows kept clear beside a macro: half a channel, so channels hold no rows
+HALO_Y = 2.16           # rows kept clear below a macro
+ROW_MIN = 15.0          # narrowest row piece beside a macro that still gets its own taps
+LOGIC_MIN = 40.0        # least height of logic below the macro band
+MARGIN = 1.08           # die edge to core edge, a whole number of sites and rows
+MOUTH = 6.0             # depth of the soft blockage below each channel
+PIN_END = 3.0           # pins keep this far from the core's corners
+
+PAIRS = [("u_ref_w0_b0", "u_ref_w0_b1"), ("u_ref_w1_b0", "u_ref_w1_b1"),
+         ("u_src_w0_m0", "u_src_w0_m1"), ("u_src_w1_m0", "u_src_w1_m1")]
+TABLE = "u_curve_table"
+
+# Port groups by edge; clk goes alone to the west end of the south edge.
+PIN_GROUPS = [
+    ("stream", "west", ["s_axis_*"]),
+    ("descriptors", "west", ["desc_*"]),
+    ("results", "east", ["res_*"]),
+    ("clock", "south_west", ["clk"]),
+    ("ring", "south", ["ring_*", "rst_n"]),
+    ("scan", "south", ["scan_*"]),
+]
+CLOCK_SPAN = 8.0
+
+
+def netlist_ports_and_instances(path, top):
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
+    module = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule\b", text, re.S)
+    if not module:
+        sys.exit(f"{path}: no module {top}")
+    body = module.group(1)
+    ports = []
+    for match in re.finditer(r"\b(input|output|inout)\s+(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]+);", body):
+        for name in match.group(4).split(","):
+            if match.group(2) is None:
+                ports.append(name.strip())
+            else:
+                high, low = int(match.group(2)), int(match.group(3))
+                ports += [f"{name.strip()}[{bit}]" for bit in range(min(low, high), max(low, high) + 1)]
+    instances = {}
+    for statement in body.split(";"):
+        match = re.match(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", statement)
+        if match:
+            instances[plain(match.group(2))] = match.group(1)
+    return ports, instances
+
+
+def snap_up(value, step):
+    return math.ceil(round(value / step, 6)) * step
+
+
+def orientation(macro, pins_face):
+    """The DEF orientation that puts the macro's signal pins on side pins_face and its clock at the south end."""
+    signal = [shape for pin in macro.pins.values() if pin.use == "SIGNAL" for shape in pin.shapes]
+    west = max(shape[3] for shape in signal) <= 0.1 * macro.width
+    east = min(shape[1] for shape in signal) >= 0.9 * macro.width
+    if not (west or east):
+        sys.exit(f"{macro.name}: signal pins are not on one vertical edge")
+    clock = macro.pins.get("clk")
+    if clock is None:
+        sys.exit(f"{macro.name}: no pin clk")
+    clock_y = (clock.shapes[0][2] + clock.shapes[0][4]) / 2
+    flip_x = clock_y > macro.height / 2           # clock north: mirror top to bottom
+    flip_y = ("west" if west else "east") != pins_face
+    return {(False, False): "N", (True, False): "FS", (False, True): "FN", (True, True): "S"}[(flip_x, flip_y)]
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Outline, macro places, keep-outs and pin regions of the ifs block, from its synthesized netlist.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--top", default="ifs")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    lef = read_lef(args.lef)
+    site_width, row_height = lef.sites["asap7sc7p5t"]
+    ports, instances = netlist_ports_and_instances(args.netlist, args.top)
+
+    # MACROS BY QUERY
+    macros = {}
+    cell_area = 0.0
+    for name, cell in instances.items():
+        master = lef.macros.get(cell)
+        if master is None:
+            sys.exit(f"{args.netlist}: cell {cell} of {name} has no LEF")
+        if master.is_block:
+            wrapper = re.split(r"[./]", name)[0]
+            macros[wrapper] = (name, master)
+        else:
+            cell_area += master.area
+    wanted = [wrapper for pair in PAIRS for wrapper in pair] + [TABLE]
+    if sorted(macros) != sorted(wanted):
+        sys.exit(f"macros found {sorted(macros)}, expected {sorted(wanted)}")
+    macro_area = sum(master.area for _, master in macros.values())
+    width = max(macros[wrapper][1].width for wrapper in wanted[:-1])
+    height = max(macros[wrapper][1].height for wrapper in wanted[:-1])
+    table = macros[TABLE][1]
+
+    # OUTLINE
+    area = (cell_area + macro_area) / UTILIZATION
+    band = len(PAIRS) * (2 * width + CHANNEL) + CHANNEL + table.width
+    core_width = max(math.sqrt(ASPECT * area), band)
+    sized_by = "area" if core_width > band else "macro band"
+    east_rest = core_width - band
+    if HALO_X < east_rest < HALO_X + ROW_MIN:
+        core_width = band + (HALO_X if east_rest < HALO_X + ROW_MIN / 2 else HALO_X + ROW_MIN)
+        sized_by = "macro band"
+    core_width = snap_up(core_width, site_width)
+    if area / core_width < height + HALO_Y + LOGIC_MIN:
+        sized_by = "least logic height"
+    core_height = snap_up(max(area / core_width, height + HALO_Y + LOGIC_MIN), row_height)
+    core = (MARGIN, MARGIN, MARGIN + core_width, MARGIN + core_height)
+    die = (0.0, 0.0, core[2] + MARGIN, core[3] + MARGIN)
+
+    # MACRO BAND
+    top = core[3]
+    placements = []
+    x = core[0]
+    for west_macro, east_macro in PAIRS:
+        for wrapper, face in ((west_macro, "east"), (east_macro, "west")):
+            name, master = macros[wrapper]
+            placements.append({"wrapper": wrapper, "instance": name, "master": master.name,
+                               "orient": orientation(master, face), "x": round(x, 3),
+                               "y": round(top - master.height, 3), "width": master.width,
+                               "height": master.height, "pins_face": face})
+            x += master.width + (CHANNEL if face == "east" else 0.0)
+    x += CHANNEL
+    name, master = macros[TABLE]
+    placements.append({"wrapper": TABLE, "instance": name, "master": master.name,
+                       "orient": orientation(master, "west"), "x": round(x, 3),
+                       "y": round(top - master.height, 3), "width": master.width,
+                       "height": master.height, "pins_face": "west"})
+    band_bottom = top - height
+
+    # CHANNEL MOUTHS
+    mouths = []
+    for west_place, east_place in zip(placements[0:8:2], placements[1:8:2]):
+        mouths.append((west_place["x"] + west_place["width"], band_bottom - MOUTH, east_place["x"], band_bottom))
+    mouths.append((placements[7]["x"] + width, band_bottom - MOUTH, placements[8]["x"], band_bottom))
+
+    # PIN REGIONS (die coordinates)
+    low = core[1] + PIN_END
+    west_top = band_bottom - HALO_Y - PIN_END
+    regions = {
+        "west": ("left", low, west_top),
+        "east": ("right", low, core[1] + 0.4 * core_height),
+        "south_west": ("bottom", core[0] + PIN_END / 3, core[0] + CLOCK_SPAN),
+        "south": ("bottom", core[0] + CLOCK_SPAN + PIN_END, core[2] - PIN_END),
+    }
+    groups = []
+    covered = set()
+    for name, edge, patterns in PIN_GROUPS:
+        matched = []
+        for pattern in patterns:
+            found = [port for port in ports if re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), port)]
+            if not found:
+                sys.exit(f"pin pattern {pattern} matches no port of {args.top}")
+            matched += found
+        covered.update(matched)
+        side, begin, end = regions[edge]
+        groups.append({"name": name, "edge": edge, "side": side, "patterns": patterns, "ports": matched,
+                       "begin": round(begin, 3), "end": round(end, 3)})
+    missing = [port for port in ports if port not in covered]
+    if missing:
+        sys.exit(f"ports without a pin region: {' '.join(missing)}")
+
+    # OUTPUTS
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "outline.mk"), "w") as out:
+        out.write(f"export DIE_AREA = {' '.join(f'{value:.3f}' for value in die)}\n")
+        out.write(f"export CORE_AREA = {' '.join(f'{value:.3f}' for value in core)}\n")
+        out.write(f"export MACRO_ROWS_HALO_X = {HALO_X}\n")
+        out.write(f"export MACRO_ROWS_HALO_Y = {HALO_Y}\n")
+
+    with open(os.path.join(args.out, "macros.tcl"), "w") as out:
+        out.write("set block [ord::get_db_block]\n")
+        for place in placements:
+            orient = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}[place["orient"]]
+            out.write(f"if {{[$block findInst {{{place['instance']}}}] eq \"NULL\"}} "
+                      f"{{ error \"no macro {place['instance']}\" }}\n")
+            out.write(f"place_macro -macro_name {{{place['instance']}}} -location {{{place['x']} {place['y']}}} "
+                      f"-orientation {orient} -exact\n")
+        out.write("\n# Soft blockages keep the placer from crowding the channel mouths.\n")
+        for mouth in mouths:
+            box = " ".join(f"[ord::microns_to_dbu {value:.3f}]" for value in mouth)
+            out.write(f"[odb::dbBlockage_create $block {box}] setSoft\n")
+
+    with open(os.path.join(args.out, "pins.tcl"), "w") as out:
+        for group in groups:
+            out.write(f"set_io_pin_constraint -pin_names {{{' '.join(group['patterns'])}}} "
+                      f"-region {group['side']}:{group['begin']:.3f}-{group['end']:.3f}\n")
+
+    summary = {
+        "utilization": UTILIZATION, "aspect": ASPECT, "channel": CHANNEL, "halo_x": HALO_X, "halo_y": HALO_Y,
+        "cell_area_um2": round(cell_area, 1), "macro_area_um2": round(macro_area, 1),
+        "die": die, "core": core, "band_bottom": round(band_bottom, 3), "macros": placements,
+        "mouths": mouths, "pin_groups": groups,
+        "floorplan_utilization": round((cell_area + macro_area) / (core_width * core_height), 4),
+        "sized_by": sized_by,
+    }
+    with open(os.path.join(args.out, "floorplan.json"), "w") as out:
+        json.dump(summary, out, indent=1)
+    print(f"core {core_width:.3f} x {core_height:.3f} um, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+          f"utilization {summary['floorplan_utilization']:.3f}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,2 @@
+read_db $::env(IFS_IN)
+write_def $::env(IFS_OUT)
