@@ -1,0 +1,54 @@
+# SYNTHESIS
+SYNTH_TOOL := gatesyn
+
+# $(1) RTL file list, $(2) SDC, $(3) output folder
+define synthesize
+$(SYNTH_TOOL) tools/synth.tcl top $(TOP) files $(1) sdc $(2) out $(3) threads $(THREADS) \
+  libs "$(SYNTH_LIBS)" macro_libs "$(MACRO_LIBS)" lefs "$(SYNTH_LEFS)" dont_use "$(SYNTH_DONT_USE)" \
+  >$(3)/synth.log 2>&1 || (tail -20 $(3)/synth.log; exit 1)
+endef
+
+# PLACE AND ROUTE
+# The stock flow runs on the router's own binary, which takes OpenROAD's commands.
+PNR_TOOL := laypnr
+PNR_EXE := $(shell command -v $(PNR_TOOL))
+PNR_RUN = $(PNR_EXE) -no_init -threads $(THREADS) -exit
+
+# EQUIVALENCE
+EQUIV_TOOL := eqcheck
+
+# $(1) netlist, $(2) work folder (no symbolic link on its path); the reference drops the scan outputs and
+# the netlist's copy loses them too, and scan_en is held low.
+define equivalence
+rm -rf $(2) && mkdir -p $(2)/in
+$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+  --findings $(2)/in/ref.found -o $(2)/in/ref.v $(RTL_FILES) >$(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
+python3 scripts/drop_port.py --port scan_out $(1) $(2)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(TOP)'" \
+  "verilog_design2_top: '$(TOP)'" \
+  "liberty_files: [$(shell echo $(PNR_LIBS) $(MACRO_LIBS) | sed 's/ /, /g')]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [clk, ring_clk]" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "hints: ['in/stages']" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: 600" \
+  "report_json: report.json" \
+  "log_file: eqcheck.log" >$(2)/job.yaml
+cd $(2) && $(EQUIV_TOOL) --config job.yaml >run.log 2>&1 || (tail -30 run.log; exit 1)
+endef
+
+# VERSIONS
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(PNR_TOOL) --version
+	@poppy --version
+	@$(EQUIV_TOOL) --version
