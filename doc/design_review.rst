@@ -30,7 +30,7 @@ extremes and random. Flow runs are named by what they check.
      - Beats, costs and aborts carry a tag of block and slot. The sequencer
        acts on an abort only for the pair it is issuing.
      - abandon (block 0 and block 1)
-     - test ready, run pending
+     - passes (sign-off bench, commit 367a1c1)
    * - DR-02
      - The throughput was stated for 64x64 blocks only. Every block waits
        about 47 cycles for h*, which weighs far more on small blocks.
@@ -38,20 +38,20 @@ extremes and random. Flow runs are named by what they check.
      - The figure is defined on 64x64 blocks back to back, and the cycles of
        every size are given as ``5*P + Lh``.
      - workload (figure ``cycles_per_pair``), sizes against the formula
-     - test ready, run pending
+     - passes (sign-off bench, commit 367a1c1)
    * - DR-03
      - A table reload during traffic prices one block with words of two
        tables.
      - medium
      - A write to band b waits while a block on band b is in flight.
      - reload
-     - test ready, run pending
+     - passes (sign-off bench, commit 367a1c1)
    * - DR-04
      - The next node consumes a response meant for the host.
      - medium
      - A response is forwarded unchanged, op included.
      - ring (nonzero hop and pass-through responses)
-     - test ready, run pending
+     - passes (sign-off bench, commit 367a1c1)
    * - DR-05
      - A short core reset makes the core see the last ring request again and
        execute it twice.
@@ -60,7 +60,7 @@ extremes and random. Flow runs are named by what they check.
        other half has acknowledged.
      - ring (two-cycle core reset right after a write, a read in the first
        cycle after it returns the default and no extra response comes)
-     - test ready, run pending
+     - passes (sign-off bench, commit 367a1c1)
    * - DR-06
      - A synchronous reset never reaches registers behind a closed clock
        gate, which keep stale state.
@@ -69,7 +69,8 @@ extremes and random. Flow runs are named by what they check.
        the reset.
      - core_reset (reset while idle, then a block), gate-level simulation
        from random starts, four-state reset simulation
-     - test ready, run pending
+     - core_reset passes (sign-off bench, commit 367a1c1); the four-state
+       reset check passes; gate-level simulation not yet run
    * - DR-07
      - The ready windows at the ports around a reset are undefined, so a
        transfer near a reset edge may or may not count.
@@ -78,7 +79,7 @@ extremes and random. Flow runs are named by what they check.
        stated.
      - core_reset, ring_reset, ring (edges and an access in the first cycle
        after each reset)
-     - test ready, run pending
+     - passes (sign-off bench, commit 367a1c1)
    * - DR-08
      - A core reset between the two halves of a table word leaves a half
        staged, and the next high half writes a wrong word.
@@ -87,7 +88,7 @@ extremes and random. Flow runs are named by what they check.
        answered with status 3.
      - ring (low half, core reset, high half gives status 3 and the table is
        unchanged)
-     - test ready, run pending
+     - passes (sign-off bench, commit 367a1c1)
    * - DR-09
      - Results have no back-pressure path, and a result is lost when
        ``res_ready`` stays low.
@@ -95,21 +96,21 @@ extremes and random. Flow runs are named by what they check.
      - The sequencer reserves a result entry before it starts a block.
      - backpressure (``res_ready`` low across ten 8x8 blocks, every result
        once and in order)
-     - test ready, run pending
+     - passes (sign-off bench, commit 367a1c1)
    * - DR-10
      - A late ``tlast`` shifts the framing of every later block.
      - medium
      - Frames are delimited by ``tlast``, and an early or late one sets the
        error flag of its own block only.
      - tlast
-     - test ready, run pending
+     - passes (sign-off bench, commit 367a1c1)
    * - DR-11
      - A buffer is released before its last source read, and a fast stream
        overwrites it while it is still read.
      - medium
      - Release two cycles after the last source read.
      - stream (never throttled)
-     - test ready, run pending
+     - passes (sign-off bench, commit 367a1c1)
    * - DR-12
      - A scan shift toggles the memories' enables, which writes and wipes
        the macros, the curve table included.
@@ -124,7 +125,7 @@ extremes and random. Flow runs are named by what they check.
      - Own memory models that overwrite.
      - stream (blocks n, n+2 and n+4 through one buffer with complemented
        pixels)
-     - test ready, run pending
+     - passes (sign-off bench, commit 367a1c1)
    * - DR-14
      - Zero variance has no logarithm, and a large variance overflows the
        knot index into the other band.
@@ -132,7 +133,7 @@ extremes and random. Flow runs are named by what they check.
      - Zero variance goes to knot 0 with fraction 0. The index is clamped
        before the band is added.
      - extremes (exact prediction, extreme variance)
-     - model and vectors done, run pending
+     - passes (sign-off bench, commit 367a1c1)
    * - DR-15
      - A clock trunk from the corner along the band breaks the skew limit
        and the port window.
@@ -180,7 +181,7 @@ extremes and random. Flow runs are named by what they check.
        the interface.
      - core_reset (reset in mid-frame, both sources restarted at the
        barriers, every later result checked)
-     - test ready, run pending
+     - passes (sign-off bench, commit 367a1c1)
    * - DR-21
      - The curve index had no origin or knot spacing, and clamping kept a
        wrong fraction. A variance just below the squared step was priced
@@ -189,4 +190,4 @@ extremes and random. Flow runs are named by what they check.
      - Knot 0 lies at a ratio of 2^-16, knots are half an octave apart, and
        the fraction is zero whenever the index is clamped.
      - extremes and sizes against the model
-     - model and vectors done, run pending
+     - passes (sign-off bench, commit 367a1c1)

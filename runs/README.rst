@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per flow run that decided something. Timing at placement is with
+ideal clocks, in mode ``func``: setup at SS with 5% derates and 30 ps of
+uncertainty, hold at FF with 8 ps. Cells count every placed instance except
+taps, fill and macros. Each run has its record beside this file.
+
+============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
+run                           commit   stage      WNS (ps)  TNS (ps)  hold WNS  overflow   DRC    cells    area (um2)
+============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
+trial-lanes4 (LANES = 4)      9dcfbe2  placement  +26.4     0         +5.0      not run    -      38,592   6,054
+trial-lanes8 (LANES = 8)      9dcfbe2  placement  +33.4     0         +5.0      not run    -      61,082   9,440
+============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
+
+Area is the standard-cell area; the nine macros add 11,597 um2. The LANES
+= 8 run is a sizing trial made on a copy of the tree with only the package
+changed, and it is not the design. Records: ``trial-placement.rst``.
