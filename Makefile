@@ -1,6 +1,7 @@
 TOP := ifs
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 
@@ -9,27 +10,7 @@ RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(RTL_LIST))
 FLOW_SDC := constraints/flow.sdc
 
-# KIT
-ASAP7 := $(FLOW_HOME)/platforms/asap7
-NLDM := $(ASAP7)/lib/NLDM
-kit_libs = $(NLDM)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
-  $(NLDM)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
-  $(NLDM)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
-SYNTH_LIBS := $(call kit_libs,LVT,SS)
-PNR_LIBS := $(call kit_libs,LVT,SS) $(call kit_libs,SLVT,SS)
-FAST_LIBS := $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF)
-MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_128x64.lib
-SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_128x64.lef
-PNR_LEFS := $(SYNTH_LEFS) $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-
-# Flops without a scan twin, latches, scan flops and clock gates stay out of synthesis, as do the
-# platform's small sizes.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*
-# Layout frees the HB delay cells for hold repair, and lets scan flops be resized.
-PNR_DONT_USE := $(filter-out HB%,$(shell zcat -f $(NLDM)/asap7sc7p5t_*_[LS]*VT_SS_*.lib* | \
-  sed -n 's/^\s*cell\s*(\(\S*x1\?p[0-9]*\S*_ASAP7_75t_S\?L\))\s*{.*/\1/p' | sort -u)) \
-  DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
+include flow/kit.mk
 
 # FOLDERS
 BUILD := build/flow
@@ -45,15 +26,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
   YOSYS_EXE=$(shell command -v yosys) IFS_ROOT=$(CURDIR) IFS_BUILD=$(CURDIR)/$(BUILD) \
   DONT_USE_CELLS="$(PNR_DONT_USE)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
-FLOW_INPUTS := flow/config.mk $(FLOW_SDC) Makefile tools/tools.mk
+FLOW_INPUTS := flow/config.mk flow/kit.mk $(FLOW_SDC) tools/tools.mk
 
-.PHONY: all synth floorplan place ci-place check-floorplan equivalence clean
+.PHONY: all synth floorplan place ci-place check-floorplan equivalence clean tool-versions
 all: place
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/ifs.v
 
-$(SYNTH_DIR)/ifs.v: $(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
+$(SYNTH_DIR)/ifs.v: $(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(RTL_LIST),$(FLOW_SDC),$(SYNTH_DIR))
 	python3 scripts/cell_count.py $@ --lef $(SYNTH_LEFS) | tee $(SYNTH_DIR)/count.txt
@@ -61,7 +42,7 @@ $(SYNTH_DIR)/ifs.v: $(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/t
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.def
 
-$(FLOORPLAN_DIR)/outline.mk: $(SYNTH_DIR)/ifs.v flow/floorplan.py
+$(FLOORPLAN_DIR)/outline.mk: $(SYNTH_DIR)/ifs.v flow/floorplan.py scripts/lefdef.py
 	python3 flow/floorplan.py --netlist $< --lef $(PNR_LEFS) --out $(FLOORPLAN_DIR)
 
 $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/ifs.v $(FLOORPLAN_DIR)/outline.mk $(FLOW_INPUTS)
@@ -124,3 +105,19 @@ $(BUILD)/gp.v: $(RESULTS)/3_3_place_gp.odb flow/write_verilog.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# FUNCTION
+# Sign-off's function checks on the RTL, each group with its own output folder.
+.PHONY: ci function model-test reset-x
+function:
+	signoff run signoff/ifs.toml --only lock,design,bench,mutants --out build/signoff/function
+
+model-test:
+	python3 -m model.selftest
+
+reset-x:
+	mkdir -p build/sim
+	$(call reset_x_sim,build/sim/reset_x)
+
+# The landing check: function, model, reset states, and the flow through global placement.
+ci: function model-test reset-x ci-place
