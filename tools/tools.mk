@@ -52,3 +52,16 @@ tool-versions:
 	@$(PNR_TOOL) --version
 	@poppy --version
 	@$(EQUIV_TOOL) --version
+
+# SIMULATION
+SIM_TOOL := poppy
+
+# $(1) work folder: the four-state reset check of the RTL
+define reset_x_sim
+mkdir -p $(1)
+{ cat $(RTL_LIST); printf '%s\n' tb/cells/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_128x64.sv \
+  tb/models/fakeram_256x128.sv tb/ifs_reset_x_tb.sv; } >$(1)/files.f
+$(SIM_TOOL) sim -f $(1)/files.f --top ifs_reset_x_tb --seed 1 >$(1)/sim.log 2>&1 || (tail -20 $(1)/sim.log; exit 1)
+grep -q '^RESET-X PASS' $(1)/sim.log || (tail -20 $(1)/sim.log; exit 1)
+tail -1 $(1)/sim.log
+endef
