@@ -437,6 +437,12 @@ for a new transfer, and a request is never replayed, however short the
 reset. A reset that comes while the other half still acknowledges an
 earlier hold waits until that acknowledge has fallen.
 
+The two handshake state registers are the only flip-flops without a
+synchronous reset. Their own domain's reset moves them to the hold state,
+and an unknown or unused code also goes to hold, so they come out of every
+reset through the handshake. Clearing them directly from the reset would
+drop the hold before the other half had acknowledged it.
+
 Requests in flight at a reset are answered or dropped, never replayed:
 
 - At a core reset, a request that has crossed or waits to cross is answered
