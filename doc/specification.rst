@@ -748,6 +748,31 @@ its frame and a result entry are ready in time. The sizes run checks this for
 mixed sizes with the abandon enable of CTRL cleared, which leaves every
 result unchanged.
 
+Mutants
+~~~~~~~
+
+Sign-off's mutant check passes (CI run of commit 76c70df: the bars of 26 of
+30 and 14 of 20 are met). Five mutants survive, and we found no input that
+shows any of them at the ports:
+
+- ``u_resid.delay_valid`` stuck at 1 and the inverted reset term in
+  ``u_hfilt``'s clock-gate enable only open clock gates more often. The data
+  registers behind those gates are overwritten before they are read, so
+  only power changes.
+- ``u_seq.src_rd`` stuck at 1 reads the source macro of the buffer being
+  searched in every cycle. The extra reads are never used, and the loader
+  only writes the other buffer.
+- ``u_seq.hsel_hit`` stuck at 1 takes h* from any block's selection. A block's
+  selection always arrives while that block waits for it, and the next
+  block starts only after slot 4, so no other block's selection can arrive.
+- The inverted band compare of a block starting in the same cycle as a table
+  write. Either order prices the block with one table, and the interface
+  leaves the order of those two events free.
+
+Earlier survivors got better tests: the extremes vectors have subblock
+variances of 1, 2 and 3 in a chosen pair, and the reload run rewrites each
+band while a block on that band is in flight.
+
 Flow runs
 ~~~~~~~~~
 
