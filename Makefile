@@ -106,6 +106,24 @@ $(BUILD)/gp.v: $(RESULTS)/3_3_place_gp.odb flow/write_verilog.tcl
 clean:
 	rm -rf $(BUILD)
 
+# SCAN SHIFT
+# Every chain of the placed netlist is traced, checked against the stitching report and shifted in
+# simulation, with the memories checked unchanged afterwards.
+SCAN_DIR := $(BUILD)/scan
+SCAN_REPORT := $(ORFS_WORK)/reports/asap7/$(TOP)/base/scan_chains.txt
+SCAN_SEED ?= 1
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_DIR)/placed.v scripts/scan_shift.py tb/ifs_scan_tb.sv
+	python3 scripts/scan_shift.py --netlist $< --report $(SCAN_REPORT) --liberty $(PNR_LIBS) \
+	  --macro-liberty $(MACRO_LIBS) --cells $(wildcard tb/cells/*.sv) --models $(wildcard tb/models/*.sv) \
+	  --testbench tb/ifs_scan_tb.sv --out $(SCAN_DIR)
+	$(call scan_shift_sim,$(SCAN_DIR),$(SCAN_SEED))
+
+$(SCAN_DIR)/placed.v: $(RESULTS)/3_place.odb flow/write_verilog.tcl
+	mkdir -p $(dir $@)
+	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/write_verilog.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
 # FUNCTION
 # Sign-off's function checks on the RTL, each group with its own output folder.
 .PHONY: ci function model-test reset-x
