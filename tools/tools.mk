@@ -65,3 +65,12 @@ $(SIM_TOOL) sim -f $(1)/files.f --top ifs_reset_x_tb --seed 1 >$(1)/sim.log 2>&1
 grep -q '^RESET-X PASS' $(1)/sim.log || (tail -20 $(1)/sim.log; exit 1)
 tail -1 $(1)/sim.log
 endef
+
+# $(1) work folder holding files.f, $(2) seed: the shift of every scan chain through the placed netlist.
+# The netlist and the cell models carry no time unit, and one thread runs faster than four here.
+define scan_shift_sim
+$(SIM_TOOL) sim -f $(1)/files.f --top ifs_scan_tb --seed $(2) -nospecify --timescale 1ns/1ps --threads 1 \
+  +seed=$(2) >$(1)/sim.log 2>&1 || (grep -e '^chain' -e '^memory' -e '^SCAN' $(1)/sim.log; tail -5 $(1)/sim.log; exit 1)
+grep -e '^scan shift' -e '^chain' -e '^memory' -e '^SCAN' $(1)/sim.log
+grep -qx 'SCAN PASS' $(1)/sim.log
+endef
