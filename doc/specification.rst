@@ -707,7 +707,8 @@ model's. All runs together must finish in under 40 s.
 ==============  ==============================================================
 run             what it shows
 ==============  ==============================================================
-sizes           all 16 sizes with phases (0,0), (0,x), (x,0) and (x,y)
+sizes           all 16 sizes with phases (0,0), (0,x), (x,0) and (x,y), and
+                every block's cycles against ``5*P + Lh`` with abandon off
 workload        twelve 64x64 blocks back to back with no abandoned slot, and
                 the throughput figure
 abandon         slot 1 abandoned at its last subblock while slot 2 is the

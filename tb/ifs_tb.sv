@@ -11,6 +11,8 @@ module ifs_tb;
   localparam real RING_DRIVE_NS = 2.0;
   localparam real RING_OFFSET_NS = 0.37;          // keeps the two clocks' edges apart
   localparam int LH_CYCLES = 28;                  // idle cycles before slot 3
+  localparam int RESULT_LAG = 2;                  // res_push to the result handshake
+  localparam int FRAME_MARGIN = 10;               // cycles a frame must be complete before its block is due
 
   // REGISTER MAP
   localparam logic [7:0] REG_ID = 8'h00;
@@ -124,6 +126,8 @@ module ifs_tb;
   longint first_result_edge = -1;
   longint last_result_edge = -1;
   longint result_edge [0:MAX_DESC-1] = '{default: 0};
+  int frames_taken = 0;
+  longint frame_last_edge [0:MAX_DESC-1] = '{default: 0};
   int descs_taken = 0;
   int beats_taken = 0;
   int frames_since_reset = 0;
@@ -280,6 +284,9 @@ module ifs_tb;
           fail($sformatf("17 beats of frame %0d taken before its descriptor", frames_since_reset));
       end
       if (tlast_seen) begin
+        if (frames_taken < MAX_DESC)
+          frame_last_edge[frames_taken] = clk_edges;
+        frames_taken++;
         frames_since_reset++;
         early_beats = 0;
       end
@@ -834,6 +841,10 @@ module ifs_tb;
     return (height + 7) * width / lane_count;
   endfunction
 
+  function automatic string size_text(input logic [63:0] descriptor);
+    return $sformatf("%0dx%0d", 8 << descriptor[17:16], 8 << descriptor[19:18]);
+  endfunction
+
   task automatic run_workload();
     real cycles;
     real per_block;
@@ -870,6 +881,96 @@ module ifs_tb;
     end
     $display("FIGURE cycles_per_pair %0.2f", per_pair);
     $display("FIGURE lanes %0d", measured_lanes);
+  endtask
+
+  // With the abandon enable cleared, a block whose frame is complete before the block ahead of it
+  // ends follows it by exactly 5 * P + Lh cycles. The block ahead stops issuing Lh cycles before
+  // its res_push, which reaches the port handshake RESULT_LAG cycles later.
+  task automatic run_sizes();
+    bit timed [0:MAX_DESC-1];
+    logic [15:0] sizes_checked;
+    int checked;
+    int period;
+    int fits;
+    int best_fits;
+    int best_lanes;
+    int lanes;
+    int start_latency;
+    int lane_count;
+    int lane_choices [3] = '{4, 2, 8};
+    longint lead [0:MAX_DESC-1];
+
+    reg_write(REG_CTRL, 32'd0, ST_OK);
+    reg_read(REG_CTRL, 32'd0, ST_OK);
+    clk_step();
+    run_blocks(1'b0, 1'b0, SINK_READY);
+    if (frames_taken != desc_total) begin
+      fail($sformatf("%0d frames ended for %0d blocks", frames_taken, desc_total));
+      return;
+    end
+
+    // intervals with the frame complete in time
+    checked = 0;
+    sizes_checked = '0;
+    for (int index = 1; index < desc_total; index++) begin
+      lead[index] = result_edge[index-1] - longint'(LH_CYCLES) - longint'(RESULT_LAG) - frame_last_edge[index];
+      timed[index] = lead[index] >= longint'(FRAME_MARGIN);
+      if (timed[index]) begin
+        checked++;
+        sizes_checked[desc_mem[index][19:16]] = 1'b1;
+      end
+    end
+
+    // LANES is the one setting that fits every interval, and 4 is reported against when none does
+    best_fits = -1;
+    best_lanes = 4;
+    foreach (lane_choices[choice]) begin
+      lane_count = lane_choices[choice];
+      fits = 0;
+      for (int index = 1; index < desc_total; index++) begin
+        period = int'(result_edge[index] - result_edge[index-1]);
+        if (timed[index] && period == 5 * issue_cycles(desc_mem[index], lane_count) + LH_CYCLES)
+          fits++;
+      end
+      if (fits > best_fits) begin
+        best_fits = fits;
+        best_lanes = lane_count;
+      end
+    end
+    lanes = (checked > 0 && best_fits == checked) ? best_lanes : 0;
+
+    for (int index = 1; index < desc_total; index++) begin
+      period = int'(result_edge[index] - result_edge[index-1]);
+      if (!timed[index])
+        $display("sizes: block %0d (%s) not checked, frame complete only %0d cycles ahead",
+                 index, size_text(desc_mem[index]), lead[index]);
+      else if (period != 5 * issue_cycles(desc_mem[index], best_lanes) + LH_CYCLES)
+        fail($sformatf("block %0d (%s) came %0d cycles after the one before, expected 5 * P + Lh = %0d at LANES = %0d",
+                       index, size_text(desc_mem[index]), period, 5 * issue_cycles(desc_mem[index], best_lanes) + LH_CYCLES,
+                       best_lanes));
+      else
+        $display("sizes: block %0d (%s) %0d cycles after the one before, frame complete %0d cycles ahead",
+                 index, size_text(desc_mem[index]), period, lead[index]);
+    end
+    if (lanes == 0)
+      fail($sformatf("no LANES setting fits all %0d intervals, LANES = %0d fits %0d", checked, best_lanes, best_fits));
+    else
+      $display("lanes %0d", lanes);
+    if (checked < 8 || $countones(sizes_checked) < 6)
+      fail($sformatf("%0d intervals of %0d sizes checked, at least 8 intervals of 6 sizes are needed", checked, $countones(sizes_checked)));
+    else
+      $display("sizes: %0d intervals of %0d sizes checked", checked, $countones(sizes_checked));
+
+    // Block 0 waits for its frame, so the first issue cycle inferred from its result must follow
+    // the last beat within the margin.
+    if (lanes != 0) begin
+      start_latency = int'(result_edge[0] - frame_last_edge[0]) - (LH_CYCLES + RESULT_LAG)
+                      - (5 * issue_cycles(desc_mem[0], lanes) + LH_CYCLES - 1);
+      $display("sizes: block 0 first issue %0d cycles after its last beat", start_latency);
+      if (start_latency < 1 || start_latency > FRAME_MARGIN)
+        fail($sformatf("block 0 first issue inferred %0d cycles after its last beat, expected 1 to %0d",
+                       start_latency, FRAME_MARGIN));
+    end
   endtask
 
   task automatic run_backpressure();
@@ -1329,6 +1430,7 @@ module ifs_tb;
     clk_step();
 
     case (test_name)
+      "sizes": run_sizes();
       "workload": run_workload();
       "stream": run_blocks(1'b1, 1'b0, SINK_RANDOM);
       "random": run_blocks(1'b1, 1'b1, SINK_RANDOM, 40);
