@@ -138,4 +138,4 @@ reset-x:
 	$(call reset_x_sim,build/sim/reset_x)
 
 # The landing check: function, model, reset states, and the flow through global placement.
-ci: function model-test reset-x ci-place
+ci: function model-test reset-x ci-place scan-shift

@@ -38,7 +38,8 @@ extremes and random. Flow runs are named by what they check.
      - The figure is defined on 64x64 blocks back to back, and the cycles of
        every size are given as ``5*P + Lh``.
      - workload (figure ``cycles_per_pair``), sizes against the formula
-     - passes (sign-off bench, commit 367a1c1)
+     - passes (sign-off bench, commit 367a1c1); the sizes run checks every
+       block's cycles against ``5*P + Lh`` (commit c6f9eda)
    * - DR-03
      - A table reload during traffic prices one block with words of two
        tables.
@@ -117,7 +118,9 @@ extremes and random. Flow runs are named by what they check.
      - medium
      - The wrappers gate ``ce_in`` and ``we_in`` with ``scan_en``.
      - shift simulation with the table unchanged afterwards
-     - not yet run
+     - passes: ``make scan-shift`` shifts a pattern through all 16 chains
+       of the placed netlist, and the curve table and the eight buffers
+       read back unchanged (commit da18cff)
    * - DR-13
      - The kit's 256x128 model ORs a write into the old word, so a test can
        pass on a model that real memory would fail.
