@@ -113,6 +113,10 @@ module ifs_tb;
   int core_high_edges = 0;
   int core_reset_age = 0;                          // edges since the first one that sampled rst_n low
   int ring_low_edges = 0;
+  // Outputs are defined from edge 5 of the first reset on (specification, section Resets): the state
+  // before it is the power-on state, whose transfers are not checked.
+  bit core_powered = 1'b0;
+  bit ring_powered = 1'b0;
   int ring_high_edges = 0;
   int ring_reset_age = 0;
   bit core_x_check = 1'b0;
@@ -275,7 +279,7 @@ module ifs_tb;
       descs_since_reset = 0;
       early_beats = 0;
     end
-    if (tvalid_seen && tready_seen) begin
+    if (core_powered && tvalid_seen && tready_seen) begin
       beats_taken++;
       last_activity = clk_edges;
       if (descs_since_reset <= frames_since_reset) begin
@@ -291,15 +295,17 @@ module ifs_tb;
         early_beats = 0;
       end
     end
-    if (desc_valid_seen && desc_ready_seen) begin
+    if (core_powered && desc_valid_seen && desc_ready_seen) begin
       descs_taken++;
       descs_since_reset++;
       last_activity = clk_edges;
     end
-    if (res_valid_seen && res_ready_seen) begin
+    if (core_powered && res_valid_seen && res_ready_seen) begin
       last_activity = clk_edges;
       check_result(res_data_seen);
     end
+    if (core_reset_age >= 5)
+      core_powered = 1'b1;
   end
 
   task automatic check_result(input logic [63:0] word);
@@ -387,14 +393,14 @@ module ifs_tb;
       ring_reset_age++;
 
     // The node holds one message, so a message taken while another waits is an error.
-    if (ring_in_valid_seen && ring_in_ready_seen) begin
+    if (ring_powered && ring_in_valid_seen && ring_in_ready_seen) begin
       last_activity = clk_edges;
       if (ring_outstanding != 0)
         fail($sformatf("ring node took %h while still holding %h", ring_in_data_seen, ring_last_request));
       ring_outstanding = 1;
       ring_last_request = ring_in_data_seen;
     end
-    if (ring_out_valid_seen && ring_out_ready_seen) begin
+    if (ring_powered && ring_out_valid_seen && ring_out_ready_seen) begin
       last_activity = clk_edges;
       ring_outputs++;
       if (ring_outstanding != 0) begin
@@ -404,6 +410,8 @@ module ifs_tb;
         fail($sformatf("ring message %h left with no message to answer", ring_out_data_seen));
       end
     end
+    if (ring_reset_age >= 5)
+      ring_powered = 1'b1;
   end
 
   // RESULT SINK
