@@ -19,6 +19,8 @@ LOGIC_MIN = 40.0        # least height of logic below the macro band
 MARGIN = 1.08           # die edge to core edge, a whole number of sites and rows
 MOUTH = 6.0             # depth of the soft blockage below each channel
 PIN_END = 3.0           # pins keep this far from the core's corners
+M4_PITCH = 0.048        # horizontal M4 tracks of the platform, from the die's origin: the macro pins'
+M4_OFFSET = 0.012       # centres must lie on them, or the router finds no access point
 
 PAIRS = [("u_ref_w0_b0", "u_ref_w0_b1"), ("u_ref_w1_b0", "u_ref_w1_b1"),
          ("u_src_w0_m0", "u_src_w0_m1"), ("u_src_w1_m0", "u_src_w1_m1")]
@@ -79,6 +81,20 @@ def orientation(macro, pins_face):
     return {(False, False): "N", (True, False): "FS", (False, True): "FN", (True, True): "S"}[(flip_x, flip_y)]
 
 
+def on_track(macro, orient, y):
+    """The highest y at or below y that puts every signal pin's centre of the oriented macro on an M4 track."""
+    centres = {round(((shape[2] + shape[4]) / 2) % M4_PITCH, 4)
+               for pin in macro.pins.values() if pin.use == "SIGNAL" for shape in pin.shapes}
+    if len(centres) != 1:
+        sys.exit(f"{macro.name}: signal pins lie on {len(centres)} different track phases")
+    phase = centres.pop()
+    if orient in ("S", "FS"):
+        phase = (macro.height - phase) % M4_PITCH
+    want = (M4_OFFSET - phase) % M4_PITCH
+    steps = math.floor(round((y - want) / M4_PITCH, 6))
+    return round(want + steps * M4_PITCH, 4)
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Outline, macro places, keep-outs and pin regions of the ifs block, from its synthesized netlist.")
@@ -135,18 +151,20 @@ def main():
     for west_macro, east_macro in PAIRS:
         for wrapper, face in ((west_macro, "east"), (east_macro, "west")):
             name, master = macros[wrapper]
+            orient = orientation(master, face)
             placements.append({"wrapper": wrapper, "instance": name, "master": master.name,
-                               "orient": orientation(master, face), "x": round(x, 3),
-                               "y": round(top - master.height, 3), "width": master.width,
+                               "orient": orient, "x": round(x, 3),
+                               "y": on_track(master, orient, top - master.height), "width": master.width,
                                "height": master.height, "pins_face": face})
             x += master.width + (CHANNEL if face == "east" else 0.0)
     x += CHANNEL
     name, master = macros[TABLE]
+    orient = orientation(master, "west")
     placements.append({"wrapper": TABLE, "instance": name, "master": master.name,
-                       "orient": orientation(master, "west"), "x": round(x, 3),
-                       "y": round(top - master.height, 3), "width": master.width,
+                       "orient": orient, "x": round(x, 3),
+                       "y": on_track(master, orient, top - master.height), "width": master.width,
                        "height": master.height, "pins_face": "west"})
-    band_bottom = top - height
+    band_bottom = min(place["y"] for place in placements[:8])
 
     # CHANNEL MOUTHS
     mouths = []

@@ -7,6 +7,8 @@ from collections import defaultdict
 
 from lefdef import placed_box, read_def, read_lef
 
+M4_PITCH = 0.048     # the platform's horizontal M4 tracks, from the die's origin
+M4_OFFSET = 0.012
 TOLERANCE = 0.01
 PLACED_UTILIZATION_MAX = 0.70
 FLOORPLAN_UTILIZATION = (0.52, 0.56)
@@ -161,8 +163,9 @@ def main():
         if component.status not in ("FIXED", "FIRM"):
             problems.append(f"{place['instance']} is {component.status}, not fixed")
         box = boxes[place["instance"]]
-        if abs(box[3] - core[3]) > TOLERANCE:
-            problems.append(f"{place['instance']} top {box[3]:.3f} is not on the core's top edge {core[3]:.3f}")
+        if not -TOLERANCE <= core[3] - box[3] < M4_PITCH - TOLERANCE:
+            problems.append(f"{place['instance']} top {box[3]:.3f} is not within a track of the core's top edge "
+                            f"{core[3]:.3f}")
         if abs(box[0] - place["x"]) > TOLERANCE:
             problems.append(f"{place['instance']} at x {box[0]:.3f}, not {place['x']}")
     if len(macros) != len(expected):
@@ -195,6 +198,14 @@ def main():
             face = "west" if pins_west != mirrored else "east"
             if face != place["pins_face"]:
                 problems.append(f"{place['instance']} pins face {face}, not {place['pins_face']}")
+            # Every signal pin's centre on a horizontal M4 track, or the router has no way into it.
+            flipped = component.orient in ("S", "FS")
+            for shape in signal:
+                centre = (shape[2] + shape[4]) / 2
+                y = box[1] + (master.height - centre if flipped else centre)
+                if abs((y - M4_OFFSET + M4_PITCH / 2) % M4_PITCH - M4_PITCH / 2) > 1e-4:
+                    problems.append(f"{place['instance']} has a pin at y {y:.4f}, off the M4 tracks")
+                    break
             clock = master.pins["clk"].shapes[0]
             clock_low = (clock[2] + clock[4]) / 2 < master.height / 2
             if clock_low == (component.orient in ("S", "FS")):
