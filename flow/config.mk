@@ -37,12 +37,28 @@ export PRE_IO_PLACEMENT_TCL = $(IFS_PINS_TCL)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IFS_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(IFS_FLOW)/place_repair.tcl
 # The stock flow drops the margins at placement, so the repair hook reads its own.
-export HOLD_SLACK_MARGIN = 5
-export IFS_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Placement repairs hold to 5 ps on ideal clocks. From the tree on, hold is repaired to 15 ps: the first
+# routed run's estimates were up to 15 ps better than extraction at the macro inputs.
+export HOLD_SLACK_MARGIN = 15
+export IFS_HOLD_MARGIN = 5
 # Port buffers are plain buffers; the smallest usable one would be a hold delay cell.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 
+# WIRE VALUES
+# Clock wires at M5's resistance, and values for M8 and M9, which the platform leaves out.
+export LAYER_PARASITICS_FILE = $(IFS_FLOW)/set_rc.tcl
+
 # CLOCK TREE
+# The macro clock pins come off the clock net before the tree and join the register tree after it.
+export PRE_CTS_TCL = $(IFS_FLOW)/cts_pre.tcl
+# Taps of the designed tree: the trunk ends in one, and each H level doubles them.
+export IFS_CLOCK_TAPS ?= 2
 # Port budgets follow the tree, so the SDC is read again once it is built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IFS_FLOW)/post_cts.tcl
+
+# ROUTING
+# Signals on M2 to M7 in global routing (pins on M1 are reached by the detailed router); the tree's
+# upper levels on M5 to M7.
+export PRE_GLOBAL_ROUTE_TCL = $(IFS_FLOW)/grt_pre.tcl
+export SKIP_REPORT_METRICS = 1

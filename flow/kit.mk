@@ -7,6 +7,7 @@ kit_libs = $(NLDM)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz $(NLDM)/asap7sc7p
 SYNTH_LIBS := $(call kit_libs,LVT,SS)
 PNR_LIBS := $(call kit_libs,LVT,SS) $(call kit_libs,SLVT,SS)
 FAST_LIBS := $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF)
+TYPICAL_LIBS := $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT)
 MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_128x64.lib
 SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_128x64.lef

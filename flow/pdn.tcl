@@ -11,7 +11,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 2.4 -pitch 7.2 -offset 2.0
+# M8 straps stay under 0.64 um wide: where one crosses an M5 strap, the via stack leaves an M6 pad as tall
+# as the M8 strap is wide, and M6 may be at most 0.64 um tall (M6.W.2).
+add_pdn_stripe -grid core -layer M8 -width 0.576 -spacing 1.224 -pitch 3.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 2.4 -pitch 7.2 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
