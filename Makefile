@@ -1,4 +1,5 @@
 TOP := ifs
+SHELL := /bin/bash
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := all
@@ -28,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   DONT_USE_CELLS="$(PNR_DONT_USE)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOW_INPUTS := flow/config.mk flow/kit.mk $(FLOW_SDC) tools/tools.mk
 
-.PHONY: all synth floorplan place ci-place check-floorplan equivalence clean tool-versions
+.PHONY: all synth floorplan place cts grt route final ci-place check-floorplan equivalence clean tool-versions
 all: place
 
 # SYNTHESIS
@@ -79,6 +80,121 @@ $(REPORT_DIR)/place.txt: $(RESULTS)/3_place.odb flow/report_place.tcl constraint
 	  (tail -30 $@.log; exit 1)
 	cat $@
 
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/post_cts.tcl flow/set_rc.tcl
+	$(ORFS) do-cts
+
+# ROUTING
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_pre.tcl
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL: report, DEF, netlist and the merged GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+# OWN CHECKS ON THE TREE AND THE ROUTED DESIGN
+# Clock insertion and skew right after the tree (estimated wires) and on the routed design (extracted),
+# the one-cycle loops at SS and FF, and the Vt share and utilization of the routed DEF. Each check writes
+# its report and fails the target when a limit is missed.
+CHECK_DIR := $(BUILD)/checks
+CHECK_RUN = IFS_SDC=constraints/func.sdc IFS_ROOT=$(CURDIR) IFS_PLATFORM=$(ASAP7) PLATFORM_DIR=$(ASAP7) $(PNR_RUN)
+CLOCK_LIMITS := IFS_INSERTION_MAX=350 IFS_SKEW_MAX=80 IFS_TAP_SPREAD_MAX=20
+
+.PHONY: own-checks clock-check loops-check final-check
+own-checks: clock-check loops-check final-check
+
+clock-check: $(CHECK_DIR)/clock_cts.txt $(CHECK_DIR)/clock_final.txt
+
+$(CHECK_DIR)/clock_cts.txt: $(RESULTS)/4_cts.odb flow/report_clock.tcl flow/set_rc.tcl constraints/func.sdc
+	mkdir -p $(CHECK_DIR)
+	IFS_IN=$< IFS_OUT=$@.tmp IFS_ROUTED=0 IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" $(CLOCK_LIMITS) $(CHECK_RUN) \
+	  flow/report_clock.tcl >$@.log 2>&1 || (cat $@.tmp; tail -5 $@.log; exit 1)
+	mv $@.tmp $@ && cat $@
+
+$(CHECK_DIR)/clock_final.txt: $(RESULTS)/6_final.odb flow/report_clock.tcl constraints/func.sdc
+	mkdir -p $(CHECK_DIR)
+	IFS_IN=$< IFS_OUT=$@.tmp IFS_ROUTED=1 IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" $(CLOCK_LIMITS) $(CHECK_RUN) \
+	  flow/report_clock.tcl >$@.log 2>&1 || (cat $@.tmp; tail -5 $@.log; exit 1)
+	mv $@.tmp $@ && cat $@
+
+loops-check: $(CHECK_DIR)/loops_slow.txt $(CHECK_DIR)/loops_fast.txt
+
+$(CHECK_DIR)/loops_slow.txt: IFS_LOOP_LIBS = $(PNR_LIBS) $(MACRO_LIBS)
+$(CHECK_DIR)/loops_fast.txt: IFS_LOOP_LIBS = $(FAST_LIBS) $(MACRO_LIBS)
+$(CHECK_DIR)/loops_%.txt: $(RESULTS)/6_final.odb flow/report_loops.tcl flow/loop_slack.tcl constraints/func.sdc
+	mkdir -p $(CHECK_DIR)
+	IFS_IN=$< IFS_OUT=$@.tmp IFS_CORNER=$* IFS_LIBS="$(IFS_LOOP_LIBS)" $(CHECK_RUN) flow/report_loops.tcl >$@.log 2>&1 || \
+	  (cat $@.tmp; tail -5 $@.log; exit 1)
+	mv $@.tmp $@ && cat $@
+
+final-check: $(RESULTS)/6_final.def scripts/check_final.py
+	python3 scripts/check_final.py --def $< --lef $(PNR_LEFS) --floorplan $(FLOORPLAN_DIR)/floorplan.json | \
+	  tee $(CHECK_DIR)/final.txt; test $${PIPESTATUS[0]} -eq 0
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, netlist, the functional SDC, and a Liberty model and a SPEF for each corner, each
+# corner written in a session of its own from an SDC without the driving cells.
+VIEWS := build/views
+CORNER_LIBS_slow := $(PNR_LIBS) $(MACRO_LIBS)
+CORNER_LIBS_fast := $(FAST_LIBS) $(MACRO_LIBS)
+CORNER_LIBS_typical := $(TYPICAL_LIBS) $(MACRO_LIBS)
+
+.PHONY: views
+views: $(VIEWS)/ifs.gds $(VIEWS)/ifs.lef $(VIEWS)/ifs.v $(VIEWS)/ifs.sdc \
+  $(foreach corner,slow typical fast,$(VIEWS)/ifs_$(corner).lib)
+
+$(VIEWS)/ifs.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS) && cp $< $@
+
+$(VIEWS)/ifs.sdc: constraints/func.sdc
+	mkdir -p $(VIEWS) && cp $< $@
+
+$(VIEWS)/ifs.v: $(RESULTS)/6_final.odb flow/write_verilog.tcl
+	mkdir -p $(VIEWS)
+	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/write_verilog.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+$(VIEWS)/ifs.lef: $(RESULTS)/6_final.odb flow/write_views.tcl
+	mkdir -p $(VIEWS)
+	IFS_IN=$< IFS_LEF=$@ $(PNR_RUN) flow/write_views.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+$(VIEWS)/ifs_%.lib: $(RESULTS)/6_final.odb flow/write_views.tcl constraints/func.sdc
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell constraints/func.sdc >$(VIEWS)/ifs_$*.view.sdc
+	IFS_IN=$< IFS_LIB=$@ IFS_SPEF=$(VIEWS)/ifs_$*.spef IFS_CORNER=$* IFS_LIBS="$(CORNER_LIBS_$*)" \
+	  IFS_SDC=$(VIEWS)/ifs_$*.view.sdc IFS_PLATFORM=$(ASAP7) $(PNR_RUN) flow/write_views.tcl >$@.log 2>&1 || \
+	  (tail $@.log; exit 1)
+
+# SIGN-OFF
+# From a clean checkout: every stage to the GDS, the own checks, the scan shift of the final netlist, the
+# hand-off views and the full sign-off run. Checks that fail are reported and the rest still run; the
+# target fails at the end if any did.
+.PHONY: signoff signoff-run scan-shift-final
+signoff: final
+	@failed=""; \
+	for target in own-checks scan-shift-final views signoff-run; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff-run: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+	signoff run signoff/ifs.toml --out build/signoff/ifs
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(BUILD)/scan_final SCAN_ODB=$(RESULTS)/6_final.odb
+
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --def $< --lef $(PNR_LEFS) --config flow/config.mk \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json
@@ -120,7 +236,8 @@ scan-shift: $(SCAN_DIR)/placed.v scripts/scan_shift.py tb/ifs_scan_tb.sv
 	  --testbench tb/ifs_scan_tb.sv --out $(SCAN_DIR)
 	$(call scan_shift_sim,$(SCAN_DIR),$(SCAN_SEED))
 
-$(SCAN_DIR)/placed.v: $(RESULTS)/3_place.odb flow/write_verilog.tcl
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+$(SCAN_DIR)/placed.v: $(SCAN_ODB) flow/write_verilog.tcl
 	mkdir -p $(dir $@)
 	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/write_verilog.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
 

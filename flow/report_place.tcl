@@ -18,24 +18,7 @@ proc ps {value} {
   return [format %.1f $value]
 }
 
-# The worst path from the registers to themselves, for registers that feed their own input.
-proc loop_slack {patterns corner delay} {
-  set registers {}
-  foreach cell [all_registers -cells] {
-    set name [get_full_name $cell]
-    if {![llength [lmap pattern $patterns { if {![string match $pattern $name]} continue; set pattern }]]} continue
-    set clock [get_pins -quiet "[get_name $cell]/CLK"]
-    set data [get_pins -quiet "[get_name $cell]/D"]
-    if {$clock eq "" || $data eq ""} continue
-    foreach start [get_fanin -to $data -startpoints_only -flat] {
-      if {[get_full_name $start] eq [get_full_name $clock]} { lappend registers $cell; break }
-    }
-  }
-  if {![llength $registers]} { return [list 0 -] }
-  set paths [find_timing_paths -from $registers -to $registers -path_delay $delay -corner $corner -group_path_count 1]
-  if {![llength $paths]} { return [list [llength $registers] -] }
-  return [list [llength $registers] [ps [get_property [lindex $paths 0] slack]]]
-}
+source [file join [file dirname [info script]] loop_slack.tcl]
 
 # SUMMARY
 say "PLACEMENT TIMING (func mode, ideal clocks, 5% derates, uncertainty 30/8 ps)"
@@ -47,7 +30,7 @@ say "hold at SS: WNS [ps [worst_slack -min -corner slow]] ps"
 # LOOPS
 say ""
 say "One-cycle loops (registers, setup slack at SS and FF, hold slack at FF):"
-foreach {unit patterns} {statistics {u_stats.sb_sum* u_stats.sb_energy*} running_cost {u_cost.run_cost*}} {
+foreach {unit patterns} $::ifs_loops {
   lassign [loop_slack $patterns slow max] count slow
   lassign [loop_slack $patterns fast max] count fast
   lassign [loop_slack $patterns fast min] count hold

@@ -1,2 +1,2 @@
 read_db $::env(IFS_IN)
-write_verilog -remove_cells {TAPCELL*} $::env(IFS_OUT)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(IFS_OUT)
