@@ -32,3 +32,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+# Only the handshake between clk and ring_clk carries signals across (specification, Clocks, resets and
+# crossings). Toggles and hold lines enter two-stage synchronisers; the held words are stable while their
+# toggle is in flight and are taken on the synchronised toggle.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req_toggle", "u_cdc.req_taken", "u_cdc.rsp_toggle", "u_cdc.rsp_taken", "u_cdc.core_ack",
+        "u_cdc.ring_ack", "u_cdc.core_state[0]", "u_cdc.ring_state[0]"]
+gated_by = ["u_cdc.core_state[0]", "u_cdc.ring_state[0]", "u_cdc.u_core_ack_sync.q", "u_cdc.u_core_hold_sync.q",
+            "u_cdc.u_ring_ack_sync.q", "u_cdc.u_ring_hold_sync.q"]
+reason = "request and response toggles, their acknowledgements and the reset hold lines, each into an ifs_sync of two flip-flops; each half's reset handshake (its own state and the other half's synchronised acknowledgement and hold) clears its synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.req_op_held", "u_cdc.req_addr_held", "u_cdc.req_data_held"]
+reason = "request word held in the ring domain from its toggle until the core has taken it; the core reads it on the synchronised request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.rsp_status_held", "u_cdc.rsp_data_held"]
+reason = "response word held in the core domain from its toggle until the ring has taken it; the node reads it on the synchronised response toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta"]
+modes = ["func"]
+reason = "core reset port, asserted asynchronously, into ifs_reset_sync in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.meta"]
+modes = ["func"]
+reason = "ring reset port, asserted asynchronously, into ifs_reset_sync in the ring_clk domain"
