@@ -1,5 +1,6 @@
 TOP := ifs
 SHELL := /bin/bash
+PYTHON_EXE ?= python3
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := all
@@ -195,6 +196,12 @@ signoff-run: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(BUILD)/scan_final SCAN_ODB=$(RESULTS)/6_final.odb
 
+# PICTURE
+# The routed GDS, metal layers M2 to M7, for the README; committed with the run that made it.
+.PHONY: picture
+picture: $(RESULTS)/6_final.gds scripts/draw_gds.py
+	$(PYTHON_EXE) scripts/draw_gds.py --gds $< --layers $(ASAP7)/KLayout/asap7.lyp --out doc/img/routed.png --width 900
+
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --def $< --lef $(PNR_LEFS) --config flow/config.mk \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json
@@ -245,7 +252,7 @@ $(SCAN_DIR)/placed.v: $(SCAN_ODB) flow/write_verilog.tcl
 # Sign-off's function checks on the RTL, each group with its own output folder.
 .PHONY: ci function model-test reset-x
 function:
-	signoff run signoff/ifs.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/ifs.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 model-test:
 	python3 -m model.selftest
@@ -254,5 +261,11 @@ reset-x:
 	mkdir -p build/sim
 	$(call reset_x_sim,build/sim/reset_x)
 
-# The landing check: function, model, reset states, and the flow through global placement.
-ci: function model-test reset-x ci-place scan-shift
+# The landing check: function and coverage, model, reset states, the flow through global placement with
+# its checks, the scan shift, and the flow on to the GDS with the own checks of the tree and the routed
+# design.
+ci: function model-test reset-x ci-place scan-shift route-checks
+
+.PHONY: route-checks
+route-checks: final
+	$(MAKE) --no-print-directory own-checks
