@@ -71,7 +71,9 @@ extremes and random. Flow runs are named by what they check.
      - core_reset (reset while idle, then a block), gate-level simulation
        from random starts, four-state reset simulation
      - core_reset passes (sign-off bench, commit 367a1c1); the four-state
-       reset check passes; gate-level simulation not yet run
+       reset check passes; gate-level simulation of the routed netlist
+       passes, all twelve runs from random seeds and from all ones
+       (sign-off run signoff-1)
    * - DR-07
      - The ready windows at the ports around a reset are undefined, so a
        transfer near a reset edge may or may not count.
@@ -144,14 +146,18 @@ extremes and random. Flow runs are named by what they check.
      - Trunk to the band centre, a delay-matched H-tree, flipped macros.
      - skew and insertion script after the tree, port-window check at
        sign-off
-     - not yet run
+     - passes: skew 56.7 ps after the tree and 54.7 ps routed at SS (run
+       route-2); registers on port paths within 13 ps of the mean at
+       sign-off (signoff-1)
    * - DR-16
      - Clock gates unbalance a hand-built tree. A gate driving 16 flops adds
        about 90 ps to its branch.
      - high
      - The tree builder balances each leaf net, with the gated nets listed.
      - skew script right after the tree
-     - not yet run
+     - passes: gated registers 285 to 321 ps, free ones 293 to 318 ps at
+       SS after the tree, once the gated nets are built first (runs
+       clock-tree, route-2)
    * - DR-17
      - Insertion to the far macro clock pins is too long, 330 um of wire
        unflipped and up to 480 ps with the stock wire estimate.
@@ -159,7 +165,9 @@ extremes and random. Flow runs are named by what they check.
      - Flipped macros, trunk on M5 and M7 with a non-default rule, clock
        wires estimated with the M5 resistance.
      - insertion script at SS
-     - not yet run
+     - passes: 342 ps estimated after the tree, 241 ps on extracted wires
+       (route-2); sign-off reads a mean arrival of 270 ps at SS
+       (signoff-1)
    * - DR-18
      - Hold buffers use up the cell allowance. About five a macro input over
        1,177 inputs and 0.28 a scan flop make 5,000 to 7,500 cells.
@@ -167,14 +175,15 @@ extremes and random. Flow runs are named by what they check.
      - LANES is set from the synthesis count plus the measured growth, and
        the kit's HB delay cells are allowed.
      - cell count of a trial placement
-     - not yet run
+     - done: 38,592 cells placed with hold repair at LANES = 4, 42,735
+       routed (runs trial-lanes4, route-2); LANES stays 4
    * - DR-19
      - Hold in shift behind the clock gates is never repaired when the flow
        holds ``scan_en`` at 1.
      - medium
      - The flow's constraints leave ``scan_en`` free.
      - hold in shift at the fast corner at sign-off
-     - not yet run
+     - passes: +11.7 ps in mode shift at FF (signoff-1)
    * - DR-20
      - After a core reset in mid-frame, the tail of the cut frame is paired
        with the next descriptor, and a later block is searched on another

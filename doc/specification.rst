@@ -243,7 +243,7 @@ sums 12 and the subblock sums (``sb_valid``) 13. ``ifs_curve`` delivers the
 interpolated rate and factor 10 cycles after ``sb_valid`` and ``ifs_cost``
 its abort, ``hsel_valid`` and ``res_push`` 15 cycles after it. The sequencer
 starts slot 3 in the cycle after ``hsel_valid``, so ``Lh = 13 + 15 = 28``
-idle cycles. We also measure it in the workload run as the block period less
+idle cycles. The workload run also measures it as the block period less
 ``5*P``. It does not depend on the block size or LANES. When slot 2 is abandoned, ``hsel_valid`` comes with
 its abort and slot 3 starts earlier.
 
@@ -504,7 +504,7 @@ Floorplan
 The block is landscape, about 1.5:1, at a starting utilization of 54%
 (cell and macro area over core area). The outline follows from the areas
 below, with the cell area taken at an average of 0.13 um\ :sup:`2` a cell
-(ASAP7 rows are 0.27 um high, and our mix of about one scan flop of 1.35 um
+(ASAP7 rows are 0.27 um high, and the design's mix of about one scan flop of 1.35 um
 in five cells with gates of 0.2 to 0.5 um averages 0.49 um in width).
 
 ==========================  ===========================  ================
@@ -575,8 +575,9 @@ builder then balances every leaf net from the taps, each gated net listed as
 a leaf net of its own, since a clock gate driving 16 flops adds about 90 ps
 to its branch.
 
-The trunk and the H-tree arms are routed on M5 and M7 with a non-default
-rule (double width and spacing). Clock wires are estimated with the M5
+The trunk and the H-tree arms are routed on M5 and M7 (with M6 for the
+east-west runs, see As built) with a non-default rule (double width and
+spacing). Clock wires are estimated with the M5
 resistance of about 19 ohm/um rather than the platform's 51 ohm/um. For the
 150 um trunk that is 2.9 kohm and 26 fF, an Elmore delay of 37 ps for the
 bare wire, where the stock estimate gives 99 ps.
@@ -587,15 +588,44 @@ farthest of them would be about 330 um of wire from the corner. The table's
 clock pin lies at its south end, about 127 um up on the east side and about
 190 um from the band centre, so it is served by a tap of its own.
 
-==============================  ===========  ===========
-figure at SS                    limit        estimate
-==============================  ===========  ===========
-insertion delay                 350 ps       290 ps
-skew                            80 ps
-H-tree tap spread               20 ps
-==============================  ===========  ===========
+==============================  ===========  ===========  =============================
+figure at SS                    limit        estimate     measured, routed (route-2)
+==============================  ===========  ===========  =============================
+insertion delay                 350 ps       290 ps       241 ps
+skew                            80 ps                     55 ps
+H-tree tap spread               20 ps                     1.4 ps
+==============================  ===========  ===========  =============================
 
 The ring clock has its own small tree from its pin on the south edge.
+
+As built
+~~~~~~~~
+
+``flow/cts_pre.tcl`` builds the trunk and the H-tree before the tree
+builder runs, and ``flow/post_cts.tcl`` hangs the macros on the tree after
+it:
+
+- The trunk is four BUFx12f buffers over 133.6 um, from the pin at
+  (9.0, 0.0) north to the band's centre line and east to its centre at
+  (113.8, 28.9).
+- One H level splits the band into its west and east halves, with a buffer
+  at the centre of each, at equal distance from the trunk's end. Its taps
+  were measured 1.4 ps apart on extracted wires.
+- The tree builder first builds the 40 gated nets, then the trees below the
+  two taps, so that those are balanced against the time behind each gate.
+- Deeper H levels were measured worse (run ``clock-tree``): with 4 taps the
+  skew was 134 ps, with 8 (12 where halves held no sink) 161 ps, since the
+  taps carried 3 to 897 sinks each and the tree builder balances each tap's
+  tree on its own. The taps are therefore the two of the first level.
+- M5 and M7 both run north-south in this kit, so the trunk's and arms' nets
+  are kept to M5 to M7, with their east-west runs on M6, under a rule of
+  double width and spacing.
+- Each macro clock pin, the curve table's included, is taken off the net
+  before the tree and gets a buffer of its own after it, in the row below
+  the macro, fed from the net that feeds the nearest leaf buffer of the
+  register tree; the macros' pins then sit at the leaves' depth. On
+  extracted wires they arrive 225 ps on average, against 204 ps at the
+  registers.
 
 Power
 -----
@@ -626,12 +656,12 @@ Area and cells
 ~~~~~~~~~~~~~~
 
 - Macros take 11,597 um\ :sup:`2`, 35% of the core.
-- We plan about 50,000 placed cells at LANES = 4, a margin of two against
+- The plan is about 50,000 placed cells at LANES = 4, a margin of two against
   the specified limit of 100,000.
 - Hold repair is part of that count. The macros' inputs need about 50 ps
   of hold at every corner, about five buffers on each of the 1,177 macro
   inputs (138 on each 256x128 macro and 73 on the table), and shift paths
-  need about 0.28 buffers a scan flop. Together we expect 5,000 to 7,500
+  need about 0.28 buffers a scan flop. Together that makes 5,000 to 7,500
   cells, with the kit's HB delay cells allowed.
 - LANES is set from the synthesis count plus the hold growth measured in a
   trial placement, so that the placed count stays within the plan.
@@ -753,7 +783,7 @@ Mutants
 ~~~~~~~
 
 Sign-off's mutant check passes (CI run of commit 76c70df: the bars of 26 of
-30 and 14 of 20 are met). Five mutants survive, and we found no input that
+30 and 14 of 20 are met). Five mutants survive, and no input was found that
 shows any of them at the ports:
 
 - ``u_resid.delay_valid`` stuck at 1 and the inverted reset term in

@@ -11,8 +11,16 @@ run                           commit   stage      WNS (ps)  TNS (ps)  hold WNS  
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 trial-lanes4 (LANES = 4)      9dcfbe2  placement  +26.4     0         +5.0      not run    -      38,592   6,054
 trial-lanes8 (LANES = 8)      9dcfbe2  placement  +33.4     0         +5.0      not run    -      61,082   9,440
+route-1 (stock tree)          62c8256  sign-off   +86.1     0         -14.7     not read   224    41,999   6,312
+route-2, signoff-1            4fb1f51  sign-off   +83.6     0         +11.7     0          0      42,735   6,404
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
+From route-1 on, WNS and hold are sign-off's (extracted, propagated
+clocks), overflow is global routing's after its repair rounds, DRC counts the
+judged rules of sign-off's deck, and cells are sign-off's placed count.
 Area is the standard-cell area; the nine macros add 11,597 um2. The LANES
 = 8 run is a sizing trial made on a copy of the tree with only the package
-changed, and it is not the design. Records: ``trial-placement.rst``.
+changed, and it is not the design. Records: ``trial-placement.rst``,
+``route-1.rst`` (made on the working tree of that commit), ``clock-tree.rst``
+(tap count of the designed tree, measured after the tree), ``route-2.rst``
+(with the sign-off run), ``rtl-freeze.rst``.

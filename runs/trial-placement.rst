@@ -1,7 +1,7 @@
 Trial placement and the choice of LANES
 =======================================
 
-We synthesized and placed the full design at LANES = 4, the planned value,
+The full design was synthesized and placed at LANES = 4, the planned value,
 and again at LANES = 8 on a copy of the tree with only ``LANES`` changed in
 the package, to set LANES from measured counts rather than the plan's
 estimate. Both runs used the committed flow (``make place``): scan flops
@@ -29,7 +29,7 @@ skew to the macros. The plan expects 5,000 to 7,000 more hold buffers on the
 1,177 macro inputs and the scan paths once the tree is built. Added to the
 placed counts, that gives about 44,000 to 46,000 cells at LANES = 4 and
 about 66,000 to 68,000 at LANES = 8, so LANES = 4 comes nearest the 50,000
-placed cells of the plan, and we keep it. The bench's throughput figure at
+placed cells of the plan, and it is kept. The bench's throughput figure at
 LANES = 8 scales to 1147.2 cycles a pair at four lanes, which the
 specification would also accept.
 
