@@ -145,6 +145,32 @@ final-check: $(RESULTS)/6_final.def scripts/check_final.py
 	python3 scripts/check_final.py --def $< --lef $(PNR_LEFS) --floorplan $(FLOORPLAN_DIR)/floorplan.json | \
 	  tee $(CHECK_DIR)/final.txt; test $${PIPESTATUS[0]} -eq 0
 
+# Each own check, seen to fail on a bad input: a copy of the routed DEF with every cell SLVT, a floorplan
+# whose core is a quarter narrower, a 250 ps clock for the loops, and the placed database, which has no
+# clock tree, for the clock check. The target passes only if every one of them fails.
+BAD := $(CHECK_DIR)/bad
+.PHONY: own-checks-fail
+own-checks-fail: $(RESULTS)/6_final.def $(RESULTS)/6_final.odb
+	mkdir -p $(BAD)
+	sed -E 's/^(\s*- \S+ \S+_ASAP7_75t_)L /\1SL /' $(RESULTS)/6_final.def >$(BAD)/all_slvt.def
+	python3 -c "import json,sys; p=json.load(open(sys.argv[1])); x0,y0,x1,y1=p['core']; \
+	  p['core']=[x0,y0,x0+0.75*(x1-x0),y1]; json.dump(p,open(sys.argv[2],'w'))" \
+	  $(FLOORPLAN_DIR)/floorplan.json $(BAD)/narrow_core.json
+	sed 's/-period 1000 /-period 250 /' constraints/func.sdc >$(BAD)/fast_clock.sdc
+	! python3 scripts/check_final.py --def $(BAD)/all_slvt.def --lef $(PNR_LEFS) \
+	  --floorplan $(FLOORPLAN_DIR)/floorplan.json >$(BAD)/slvt.txt
+	grep -q '^FAIL SLVT share' $(BAD)/slvt.txt
+	! python3 scripts/check_final.py --def $(RESULTS)/6_final.def --lef $(PNR_LEFS) \
+	  --floorplan $(BAD)/narrow_core.json >$(BAD)/utilization.txt
+	grep -q '^FAIL utilization' $(BAD)/utilization.txt
+	! IFS_IN=$(RESULTS)/6_final.odb IFS_OUT=$(BAD)/loops.txt IFS_CORNER=slow IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" \
+	  IFS_SDC=$(BAD)/fast_clock.sdc IFS_PLATFORM=$(ASAP7) $(PNR_RUN) flow/report_loops.tcl >$(BAD)/loops.log 2>&1
+	grep -q '^FAIL: .*setup slack' $(BAD)/loops.txt
+	! IFS_IN=$(RESULTS)/3_place.odb IFS_OUT=$(BAD)/clock.txt IFS_ROUTED=0 IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" \
+	  $(CLOCK_LIMITS) $(CHECK_RUN) flow/report_clock.tcl >$(BAD)/clock.log 2>&1
+	grep -q '^FAIL: .*no tap of the designed tree' $(BAD)/clock.txt
+	@grep -h FAIL $(BAD)/slvt.txt $(BAD)/utilization.txt $(BAD)/loops.txt $(BAD)/clock.txt
+
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, the functional SDC, and a Liberty model and a SPEF for each corner, each
 # corner written in a session of its own from an SDC without the driving cells.
@@ -268,4 +294,4 @@ ci: function model-test reset-x ci-place scan-shift route-checks
 
 .PHONY: route-checks
 route-checks: final
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks own-checks-fail
