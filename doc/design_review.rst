@@ -122,7 +122,8 @@ extremes and random. Flow runs are named by what they check.
      - shift simulation with the table unchanged afterwards
      - passes: ``make scan-shift`` shifts a pattern through all 16 chains
        of the placed netlist, and the curve table and the eight buffers
-       read back unchanged (commit da18cff)
+       read back unchanged (commit da18cff); ``make scan-shift-final``
+       does the same on the routed netlist (run route-2)
    * - DR-13
      - The kit's 256x128 model ORs a write into the old word, so a test can
        pass on a model that real memory would fail.
