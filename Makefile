@@ -14,6 +14,15 @@ FLOW_SDC := constraints/flow.sdc
 
 include flow/kit.mk
 
+# CONTENT DIGESTS
+# A stage is redone when the content of its committed inputs changes, not their dates. $(call digest,NAME,
+# FILES) hashes the files when make starts and names build/digest/NAME.sha, which is rewritten, and so
+# newer than the stage's outputs, only when the hash changes. A missing file changes the hash too.
+DIGESTS := build/digest
+digest = $(shell mkdir -p $(DIGESTS) && sha256sum $(2) >$(DIGESTS)/$(1).new 2>&1; \
+  if cmp -s $(DIGESTS)/$(1).new $(DIGESTS)/$(1).sha; then rm -f $(DIGESTS)/$(1).new; \
+  else mv $(DIGESTS)/$(1).new $(DIGESTS)/$(1).sha; fi; echo $(DIGESTS)/$(1).sha)
+
 # FOLDERS
 BUILD := build/flow
 SYNTH_DIR := $(BUILD)/synth
@@ -36,7 +45,7 @@ all: place
 # SYNTHESIS
 synth: $(SYNTH_DIR)/ifs.v
 
-$(SYNTH_DIR)/ifs.v: $(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk
+$(SYNTH_DIR)/ifs.v: $(call digest,synth,$(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(RTL_LIST),$(FLOW_SDC),$(SYNTH_DIR))
 	python3 scripts/cell_count.py $@ --lef $(SYNTH_LEFS) | tee $(SYNTH_DIR)/count.txt
@@ -44,25 +53,25 @@ $(SYNTH_DIR)/ifs.v: $(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/t
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.def
 
-$(FLOORPLAN_DIR)/outline.mk: $(SYNTH_DIR)/ifs.v flow/floorplan.py scripts/lefdef.py
+$(FLOORPLAN_DIR)/outline.mk: $(SYNTH_DIR)/ifs.v $(call digest,outline,flow/floorplan.py scripts/lefdef.py)
 	python3 flow/floorplan.py --netlist $< --lef $(PNR_LEFS) --out $(FLOORPLAN_DIR)
 
-$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/ifs.v $(FLOORPLAN_DIR)/outline.mk $(FLOW_INPUTS)
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/ifs.v $(FLOORPLAN_DIR)/outline.mk $(call digest,flow,$(FLOW_INPUTS))
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/ifs.v $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/pdn.tcl flow/scan_swap.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call digest,floorplan,flow/pdn.tcl flow/scan_swap.tcl)
 	$(ORFS) do-floorplan
 
 # PLACEMENT
 place: $(RESULTS)/3_place.odb $(BUILD)/placed.def $(REPORT_DIR)/place.txt
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(call digest,global_place,flow/scan_stitch.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(call digest,place,flow/place_repair.tcl)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(BUILD)/%.def: flow/write_def.tcl
@@ -84,14 +93,14 @@ $(REPORT_DIR)/place.txt: $(RESULTS)/3_place.odb flow/report_place.tcl constraint
 # CLOCK TREE
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/post_cts.tcl flow/set_rc.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call digest,cts,flow/cts_pre.tcl flow/post_cts.tcl flow/set_rc.tcl)
 	$(ORFS) do-cts
 
 # ROUTING
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_pre.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call digest,grt,flow/grt_pre.tcl)
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
