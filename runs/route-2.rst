@@ -1,5 +1,5 @@
 Routed run with the designed tree (route-2) and its sign-off run (signoff-1)
-===========================================================================
+============================================================================
 
 ``make final`` from commit ``4fb1f51``: the designed clock tree with two
 taps, macro clock pins on buffers of their own, hold repaired to 15 ps from
