@@ -220,7 +220,7 @@ $(VIEWS)/ifs_%.lib: $(RESULTS)/6_final.odb flow/write_views.tcl constraints/func
 .PHONY: signoff signoff-run scan-shift-final
 signoff: final
 	@failed=""; \
-	for target in own-checks scan-shift-final views signoff-run; do \
+	for target in own-checks own-checks-fail scan-shift-final views signoff-run; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
