@@ -92,6 +92,12 @@ mutants killed, all / control     93.3% / 85.0%
 wire length                       323,040 um
 ================================  =============================
 
+``make signoff`` from a clean checkout of commit ``a45962a`` rebuilt every
+stage to the GDS in the same figures, and its own checks, their bad-input
+runs, the scan shift of the routed netlist, the views and the sign-off run
+all passed: **SIGNOFF PASS**, 29 checks, the record within 2% of
+``runs/signoff.csv`` (22 minutes on eight threads, beside a CI run).
+
 The figures went to ``runs/signoff.csv``. What sign-off did not judge is
 in its notes above: the macros are black boxes with typical timing views
 only, the kit has no LVS deck or antenna rules, the DRC deck ran on 69 of
