@@ -110,3 +110,11 @@ figure = "pair_cycles_at_4_lanes"
 value = "bench_cycles_per_pair * bench_lanes / 4"
 min = 1117.2
 max = 1162.8
+
+# OUTLINE
+# Frozen at RTL freeze: a core of 1.5:1 at 54% starting utilization (5,383 um2 of cells and 11,597 um2 of
+# macros), with 1.08 um from die to core on each side.
+
+[[goal]]
+figure = "die_area_um2"
+max = 32300.0
