@@ -155,16 +155,20 @@ final-check: $(RESULTS)/6_final.def scripts/check_final.py
 	  tee $(CHECK_DIR)/final.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Each own check, seen to fail on a bad input: a copy of the routed DEF with every cell SLVT, a floorplan
-# whose core is a quarter narrower, a 250 ps clock for the loops, and the placed database, which has no
-# clock tree, for the clock check. The target passes only if every one of them fails.
+# whose core is a quarter narrower, one stretched to the earlier 1.62:1 outline, a 250 ps clock for the
+# loops, and the placed database, which has no clock tree, for the clock check. The target passes only if
+# every one of them fails.
 BAD := $(CHECK_DIR)/bad
 .PHONY: own-checks-fail
-own-checks-fail: $(RESULTS)/6_final.def $(RESULTS)/6_final.odb
+own-checks-fail: $(RESULTS)/6_final.def $(RESULTS)/6_final.odb $(BUILD)/placed.def
 	mkdir -p $(BAD)
 	sed -E 's/^(\s*- \S+ \S+_ASAP7_75t_)L /\1SL /' $(RESULTS)/6_final.def >$(BAD)/all_slvt.def
 	python3 -c "import json,sys; p=json.load(open(sys.argv[1])); x0,y0,x1,y1=p['core']; \
 	  p['core']=[x0,y0,x0+0.75*(x1-x0),y1]; json.dump(p,open(sys.argv[2],'w'))" \
 	  $(FLOORPLAN_DIR)/floorplan.json $(BAD)/narrow_core.json
+	python3 -c "import json,sys; p=json.load(open(sys.argv[1])); x0,y0,x1,y1=p['core']; \
+	  p['core']=[x0,y0,x0+1.62*(y1-y0),y1]; p['die'][2]=p['core'][2]+x0; json.dump(p,open(sys.argv[2],'w'))" \
+	  $(FLOORPLAN_DIR)/floorplan.json $(BAD)/wide_core.json
 	sed 's/-period 1000 /-period 250 /' constraints/func.sdc >$(BAD)/fast_clock.sdc
 	! python3 scripts/check_final.py --def $(BAD)/all_slvt.def --lef $(PNR_LEFS) \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json >$(BAD)/slvt.txt

@@ -9,10 +9,13 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 from lefdef import plain, read_lef  # noqa: E402
 
-UTILIZATION = 0.54
-ASPECT = 1.5
-CHANNEL = 15.0          # between the two macros of a pair, and west of the curve table
-HALO_X = 7.5            # rows kept clear beside a macro: half a channel, so channels hold no rows
+# Outline frozen with the RTL (LANES = 4): 5,383 um2 of cells and 11,597 um2 of macros at 54% give a core
+# of 1.5:1, rounded up to whole sites and rows. A later netlist must not move it.
+CORE_WIDTH = 217.188    # 4,022 sites of 0.054 um
+CORE_HEIGHT = 144.99    # 537 rows of 0.27 um
+CHANNEL = 15.0          # between the two macros of a pair
+TABLE_CHANNEL_MIN = 6.0 # west of the curve table
+HALO_X = 7.5            # rows kept clear beside a macro: half a pair's channel, so channels hold no rows
 HALO_Y = 2.16           # rows kept clear below a macro
 ROW_MIN = 15.0          # narrowest row piece beside a macro that still gets its own taps
 LOGIC_MIN = 40.0        # least height of logic below the macro band
@@ -59,10 +62,6 @@ def netlist_ports_and_instances(path, top):
         if match:
             instances[plain(match.group(2))] = match.group(1)
     return ports, instances
-
-
-def snap_up(value, step):
-    return math.ceil(round(value / step, 6)) * step
 
 
 def orientation(macro, pins_face):
@@ -129,20 +128,24 @@ def main():
     table = macros[TABLE][1]
 
     # OUTLINE
-    area = (cell_area + macro_area) / UTILIZATION
-    band = len(PAIRS) * (2 * width + CHANNEL) + CHANNEL + table.width
-    core_width = max(math.sqrt(ASPECT * area), band)
-    sized_by = "area" if core_width > band else "macro band"
-    east_rest = core_width - band
-    if HALO_X < east_rest < HALO_X + ROW_MIN:
-        core_width = band + (HALO_X if east_rest < HALO_X + ROW_MIN / 2 else HALO_X + ROW_MIN)
-        sized_by = "macro band"
-    core_width = snap_up(core_width, site_width)
-    if area / core_width < height + HALO_Y + LOGIC_MIN:
-        sized_by = "least logic height"
-    core_height = snap_up(max(area / core_width, height + HALO_Y + LOGIC_MIN), row_height)
+    core_width, core_height = CORE_WIDTH, CORE_HEIGHT
+    if abs(core_width / site_width - round(core_width / site_width)) > 1e-6 or \
+            abs(core_height / row_height - round(core_height / row_height)) > 1e-6:
+        sys.exit(f"core {core_width} x {core_height} um is not whole sites and rows")
+    if core_height < height + HALO_Y + LOGIC_MIN:
+        sys.exit(f"core height {core_height} um leaves less than {LOGIC_MIN} um of logic below the macros")
     core = (MARGIN, MARGIN, MARGIN + core_width, MARGIN + core_height)
     die = (0.0, 0.0, core[2] + MARGIN, core[3] + MARGIN)
+
+    # The curve table's channel carries its own pins only, on one side (138 against 534 in a pair's channel),
+    # so it takes the width that the pairs leave over.
+    pairs_width = len(PAIRS) * (2 * width + CHANNEL)
+    table_channel = core_width - pairs_width - table.width
+    if table_channel < TABLE_CHANNEL_MIN:
+        sys.exit(f"the macro row needs {pairs_width + TABLE_CHANNEL_MIN + table.width:.3f} um, the core has "
+                 f"{core_width} um")
+    if table_channel + table.width - HALO_X < ROW_MIN:
+        sys.exit("the rows below the curve table, east of the last pair, are too short for their own taps")
 
     # MACRO BAND
     top = core[3]
@@ -157,7 +160,7 @@ def main():
                                "y": on_track(master, orient, top - master.height), "width": master.width,
                                "height": master.height, "pins_face": face})
             x += master.width + (CHANNEL if face == "east" else 0.0)
-    x += CHANNEL
+    x += table_channel
     name, master = macros[TABLE]
     orient = orientation(master, "west")
     placements.append({"wrapper": TABLE, "instance": name, "master": master.name,
@@ -170,7 +173,6 @@ def main():
     mouths = []
     for west_place, east_place in zip(placements[0:8:2], placements[1:8:2]):
         mouths.append((west_place["x"] + west_place["width"], band_bottom - MOUTH, east_place["x"], band_bottom))
-    mouths.append((placements[7]["x"] + width, band_bottom - MOUTH, placements[8]["x"], band_bottom))
 
     # PIN REGIONS (die coordinates)
     low = core[1] + PIN_END
@@ -225,16 +227,16 @@ def main():
                       f"-region {group['side']}:{group['begin']:.3f}-{group['end']:.3f}\n")
 
     summary = {
-        "utilization": UTILIZATION, "aspect": ASPECT, "channel": CHANNEL, "halo_x": HALO_X, "halo_y": HALO_Y,
+        "aspect": round(core_width / core_height, 4), "channel": CHANNEL, "table_channel": round(table_channel, 3),
+        "halo_x": HALO_X, "halo_y": HALO_Y,
         "cell_area_um2": round(cell_area, 1), "macro_area_um2": round(macro_area, 1),
         "die": die, "core": core, "band_bottom": round(band_bottom, 3), "macros": placements,
         "mouths": mouths, "pin_groups": groups,
         "floorplan_utilization": round((cell_area + macro_area) / (core_width * core_height), 4),
-        "sized_by": sized_by,
     }
     with open(os.path.join(args.out, "floorplan.json"), "w") as out:
         json.dump(summary, out, indent=1)
-    print(f"core {core_width:.3f} x {core_height:.3f} um, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+    print(f"core {core_width:.3f} x {core_height:.3f} um ({summary['aspect']}:1), table channel {table_channel:.3f} um, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
           f"utilization {summary['floorplan_utilization']:.3f}")
 
 

@@ -12,6 +12,7 @@ M4_OFFSET = 0.012
 TOLERANCE = 0.01
 PLACED_UTILIZATION_MAX = 0.70
 FLOORPLAN_UTILIZATION = (0.52, 0.56)
+CORE_ASPECT = (1.46, 1.54)
 CHAINS = 16
 RING_CHAIN = 15
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
@@ -135,17 +136,22 @@ def main():
         problems.append(f"die {design.die} is not the floorplan's {tuple(plan['die'])}")
     low, high = FLOORPLAN_UTILIZATION
     utilization = plan["floorplan_utilization"]
-    if utilization > high or (utilization < low and plan["sized_by"] == "area"):
+    if not low <= utilization <= high:
         problems.append(f"floorplan utilization {utilization:.3f} outside {low}..{high}")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     placed = sum(lef.macros[design.components[name].master].area for name in design.components) / core_area
     if placed > PLACED_UTILIZATION_MAX:
         problems.append(f"placed utilization {placed:.3f} over {PLACED_UTILIZATION_MAX}")
     width, height = core[2] - core[0], core[3] - core[1]
-    if width < height:
-        problems.append(f"core {width:.1f} x {height:.1f} um is not landscape")
+    low, high = CORE_ASPECT
+    if not low <= width / height <= high:
+        problems.append(f"core {width:.3f} x {height:.3f} um has an aspect of {width / height:.3f}, "
+                        f"outside {low}..{high}")
+    margins = (core[0] - plan["die"][0], core[1] - plan["die"][1], plan["die"][2] - core[2], plan["die"][3] - core[3])
+    if max(margins) - min(margins) > TOLERANCE:
+        problems.append(f"die to core margins differ: {margins}")
     report.check("outline and utilization", problems,
-                 f"core {width:.1f} x {height:.1f} um, floorplan {utilization:.3f} ({plan['sized_by']}), "
+                 f"core {width:.3f} x {height:.3f} um ({width / height:.3f}:1), floorplan {utilization:.3f}, "
                  f"placed {placed:.3f}")
 
     # MACROS: ORIENTATION AND ROW
@@ -186,6 +192,9 @@ def main():
         table = by_wrapper["u_curve_table"][1]
         if table[0] < by_wrapper[band[-1]["wrapper"]][1][2]:
             problems.append("the curve table is not east of the band")
+        elif abs(table[0] - by_wrapper[band[-1]["wrapper"]][1][2] - plan["table_channel"]) > 0.5:
+            problems.append(f"the curve table's channel is {table[0] - by_wrapper[band[-1]['wrapper']][1][2]:.2f} um, "
+                            f"not {plan['table_channel']}")
         for place in expected:
             component, box = by_wrapper[place["wrapper"]]
             master = lef.macros[component.master]
