@@ -103,8 +103,18 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call digest,grt,flow/grt_pre.tcl)
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# ECO on the detail-routed database: extracted timing and electrical checks, a repair and an incremental
+# route only where something misses, then fill. Its record is reports/.../5_2_eco.txt.
+ECO_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call digest,eco,flow/eco.tcl flow/set_rc.tcl)
+	$(ORFS) do-5_2_route
+	IFS_RESULTS=$(RESULTS) IFS_REPORTS=$(ECO_REPORTS) IFS_SDC=$(FLOW_SDC) IFS_ROOT=$(CURDIR) IFS_PLATFORM=$(ASAP7) \
+	  PLATFORM_DIR=$(ASAP7) IFS_SLOW_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" IFS_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	  IFS_DONT_USE="$(PNR_DONT_USE)" $(PNR_RUN) flow/eco.tcl >$(LOGS)/5_2_eco.log 2>&1 || \
+	  (tail -30 $(LOGS)/5_2_eco.log; exit 1)
+	sed -n '/^figure/,/^$$/p' $(ECO_REPORTS)/5_2_eco.txt
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL: report, DEF, netlist and the merged GDS
 final: $(RESULTS)/6_final.gds
