@@ -6,15 +6,22 @@
 # no arrival.
 foreach lib $::env(IFS_LIBS) { read_liberty $lib }
 read_db $::env(IFS_IN)
-set ::clock_tree_built 1
-read_sdc $::env(IFS_SDC)
-set_propagated_clock [all_clocks]
+
+# WIRES
+# Extracted wires reach the timer only through a SPEF, so the extraction is written and read back.
 if {$::env(IFS_ROUTED)} {
   extract_parasitics -ext_model_file $::env(IFS_PLATFORM)/rcx_patterns.rules
+  set spef $::env(IFS_OUT).spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   source $::env(IFS_ROOT)/flow/set_rc.tcl
   estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+read_sdc $::env(IFS_SDC)
+set_propagated_clock [all_clocks]
 set insertion_max $::env(IFS_INSERTION_MAX)
 set skew_max $::env(IFS_SKEW_MAX)
 

@@ -5,10 +5,17 @@
 # script ends with an error when a loop misses or has no registers or no path.
 foreach lib $::env(IFS_LIBS) { read_liberty $lib }
 read_db $::env(IFS_IN)
+
+# WIRES
+# Extracted wires reach the timer only through a SPEF, so the extraction is written and read back.
+extract_parasitics -ext_model_file $::env(IFS_PLATFORM)/rcx_patterns.rules
+set spef $::env(IFS_OUT).spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 set ::clock_tree_built 1
 read_sdc $::env(IFS_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(IFS_PLATFORM)/rcx_patterns.rules
 source [file join [file dirname [info script]] loop_slack.tcl]
 
 set corner_name $::env(IFS_CORNER)
