@@ -56,6 +56,13 @@ tool-versions:
 # SIMULATION
 SIM_TOOL := poppy
 
+# $(1) work folder holding files.f, $(2) test: one run of the main testbench with the activity checks of
+# the clock gates and the memory reads, which reach into the hierarchy and so are left out of netlist runs.
+define activity_sim
+$(SIM_TOOL) sim -f $(1)/files.f --top ifs_tb --seed 1 --timescale 1ns/1ps -D IFS_ACTIVITY_CHECKS +test=$(2) \
+  >$(1)/sim.log 2>&1
+endef
+
 # $(1) work folder: the four-state reset check of the RTL
 define reset_x_sim
 mkdir -p $(1)
