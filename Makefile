@@ -310,10 +310,45 @@ reset-x:
 	mkdir -p build/sim
 	$(call reset_x_sim,build/sim/reset_x)
 
+# ACTIVITY
+# The workload run with the clock-gate and memory-read checks, on the RTL and on three copies of it with
+# a known activity fault each (a residual delay stage always valid, a filter gate's reset term inverted,
+# the source read always on); each copy must fail.
+ACTIVITY := build/sim/activity
+ACTIVITY_FILES = $(RTL_FILES) tb/cells/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_128x64.sv \
+  tb/models/fakeram_256x128.sv tb/ifs_tb.sv
+ACTIVITY_FAULTS := delay_valid hfilt_reset src_rd
+fault_file_delay_valid := ifs_resid.sv
+fault_edit_delay_valid := s/delay_valid\[d\] <= stage_en;/delay_valid[d] <= 1'b1;/
+fault_file_hfilt_reset := ifs_hfilt.sv
+fault_edit_hfilt_reset := 0,/(win_valid | rst)/s//(win_valid | !rst)/
+fault_file_src_rd := ifs_seq.sv
+fault_edit_src_rd := s/src_rd <= valid_next .*;/src_rd <= 1'b1;/
+
+.PHONY: activity activity-fail
+activity:
+	rm -rf $(ACTIVITY)/rtl && mkdir -p $(ACTIVITY)/rtl
+	printf '%s\n' $(ACTIVITY_FILES) >$(ACTIVITY)/rtl/files.f
+	$(call activity_sim,$(ACTIVITY)/rtl,workload) || true
+	grep -h '^workload: 40 clock gates' $(ACTIVITY)/rtl/sim.log | head -1
+	tail -1 $(ACTIVITY)/rtl/sim.log | grep -q '^BENCH PASS' || (tail -20 $(ACTIVITY)/rtl/sim.log; exit 1)
+
+activity-fail: $(addprefix activity-fail-,$(ACTIVITY_FAULTS))
+
+activity-fail-%:
+	rm -rf $(ACTIVITY)/$* && mkdir -p $(ACTIVITY)/$*
+	sed "$(fault_edit_$*)" rtl/$(fault_file_$*) >$(ACTIVITY)/$*/$(fault_file_$*)
+	! cmp -s rtl/$(fault_file_$*) $(ACTIVITY)/$*/$(fault_file_$*)
+	printf '%s\n' $(ACTIVITY_FILES) | sed 's|^rtl/$(fault_file_$*)$$|$(ACTIVITY)/$*/$(fault_file_$*)|' \
+	  >$(ACTIVITY)/$*/files.f
+	$(call activity_sim,$(ACTIVITY)/$*,workload) || true
+	! tail -1 $(ACTIVITY)/$*/sim.log | grep -q '^BENCH PASS'
+	@echo "$*: $$(grep -m1 '^ERROR' $(ACTIVITY)/$*/sim.log)"
+
 # The landing check: function and coverage, model, reset states, the flow through global placement with
 # its checks, the scan shift, and the flow on to the GDS with the own checks of the tree and the routed
 # design.
-ci: function model-test reset-x ci-place scan-shift route-checks
+ci: function model-test reset-x activity activity-fail ci-place scan-shift route-checks
 
 .PHONY: route-checks
 route-checks: final

@@ -469,16 +469,112 @@ Clock gating and scan
 Clock gating
 ~~~~~~~~~~~~
 
-The datapath registers (loader beat registers, filters, residuals,
-statistics and the curve and cost stages) sit behind ``ifs_clock_gate``
-cells, the kit's integrated clock gate. Each enable is the group's own
-enable ORed with the unit's internal reset, so a synchronous reset reaches
-every register whatever the datapath is doing. The control registers, the
-queue pointers, every ready and valid register, the reset synchronizers and
-the crossing run on the free clock.
+The datapath registers sit behind ``ifs_clock_gate`` cells, the kit's
+integrated clock gate, 40 in all. Each enable is the group's own condition
+ORed with the unit's internal reset. A gate is therefore open in every cycle
+in which its unit is held in reset, so a synchronous reset reaches every
+register whatever the datapath is doing, and out of reset it is open only
+when its condition holds. The control registers, the queue pointers, every
+ready and valid register, the reset synchronizers and the crossing run on the
+free clock.
+
+The conditions follow one beat, pair or subblock down the pipeline. For one
+pair of a W x H block they give these counts:
+
+=====  ======================================  ================
+count  what is counted, per pair               64x64, LANES = 4
+=====  ======================================  ================
+P      issued beats, (H+7)*W/LANES             see Issue
+Q      predicted beats (window row 7 or        1,024
+       later), H*W/LANES
+R      window rows of all strips, (H+7)*W/8    568
+S      source rows of all strips, H*W/8        512
+B      subblocks, W*H/64                       64
+=====  ======================================  ================
+
+Out of reset each gate opens exactly once for each event in its row:
+
+=====================================  =======================  ==============================  ===============
+gate                                   registers                enable high, out of reset       openings
+=====================================  =======================  ==============================  ===============
+``u_loader.u_data_gate``               ``wr_data``              a stream beat is taken          one per beat
+``u_ref_align.u_gate_word``            ``bank_word``            cycle after a reference read    R per pair
+``u_ref_align.u_gate_window``          ``win_pixels``           ``s2_valid``                    P per pair
+``u_ref_align.u_gate_taps``            ``win_taps``             ``s2_valid`` of a pair's first  1 per pair
+                                                                beat
+``u_hfilt.u_gate_product``             ``product_q``            ``win_valid``                   P per pair
+``u_hfilt.u_gate_half``                ``half_q``               ``h1_valid``                    P per pair
+``u_hfilt.u_gate_inter``               ``inter``                ``h2_valid``                    P per pair
+``u_hfilt.u_gate_taps``                ``inter_taps``           ``h2_valid`` of a pair's first  1 per pair
+                                                                beat
+``u_vfilt.u_gate_column``              ``column``               ``inter_valid``                 P per pair
+``u_vfilt.u_gate_product``             ``product_q``            ``inter_valid`` of a predicted  Q per pair
+                                                                beat
+``u_vfilt.u_gate_half``                ``half_q``               ``v1_valid``                    Q per pair
+``u_vfilt.u_gate_pred``                ``pred``                 ``v2_valid``                    Q per pair
+``u_resid.u_gate_word``                ``source_word``          cycle after a source read       S per pair
+``u_resid.g_delay[d].u_gate_delay``,   stage d of the source    d+2 cycles after the issue of   Q per pair
+d = 0 to 6                             delay line               a predicted beat                each
+``u_resid.u_gate_diff``                ``diff``                 ``pred_valid``                  Q per pair
+``u_resid.u_gate_square``              ``diff_q``, ``square``   ``r1_valid``                    Q per pair
+``u_resid.u_gate_part``                ``part_sum``,            ``r2_valid``                    Q per pair
+                                       ``part_energy``
+``u_stats.u_gate_acc``                 ``sb_sum``,              ``part_valid``                  Q per pair
+                                       ``sb_energy``
+``u_curve.g_gate[i].u_gate``,          curve stage i and        stage i holds a subblock,       B per pair
+i = 1 to 10                            energy delay stage i     i-1 cycles after ``sb_valid``   each
+``u_curve.u_port_gate``                ``tbl_addr``,            a table read or write is        B per pair and
+                                       ``tbl_wdata``            addressed                       one per word
+                                                                                                written
+``u_cost.u_product_gate``              ``dist_part``,           ``cv_valid``                    B per pair
+                                       ``rate_part``
+``u_cost.u_split_gate``                ``dist_cost``,           ``valid_product``               B per pair
+                                       ``rate_cost``
+``u_cost.u_cost_gate``                 ``subblock_cost``        ``valid_split``                 B per pair
+``u_cost.u_run_gate``                  ``run_cost``             ``valid_cost``                  B per pair
+``u_result.u_data_gate``               ``res_data``             the port register loads a       one per result
+                                                                result
+=====================================  =======================  ==============================  ===============
+
+On the sustained workload no pair is abandoned, so every count above is
+exact. An abandoned pair stops issuing early and takes correspondingly fewer
+openings. The testbench counts the openings of all 40 gates on the workload
+run and compares them with this table. Its probes name pins inside the
+design, which the netlists do not keep, so they are built only when the
+macro ``IFS_ACTIVITY_CHECKS`` is defined.
 
 The gate's test enable is ``scan_en``, so every flop is clocked in shift. The
 gated nets are listed for the tree builder (see Clock tree).
+
+Memory reads
+~~~~~~~~~~~~
+
+A read is a cycle with ``ce_in`` high and ``we_in`` low at the macro. Only
+the sequencer reads the buffers, and only the buffer of the block that it is
+issuing. The six macros of the other buffer are only written, by the
+loader. For a pair of a W x H block in buffer b, with R, S and B as
+under Clock gating:
+
+=================================  ==========================  ==========================================
+macros                             reads per pair              when
+=================================  ==========================  ==========================================
+``u_ref_wb_b0``, ``u_ref_wb_b1``   R each                      both banks, in the cycle in which the
+                                                               sequencer issues the first lane group of
+                                                               a window row
+``u_src_wb_m0``                    min(S, 256)                 in the cycle in which the sequencer
+                                                               issues the first lane group of window row
+                                                               7 or later, one word for source words 0
+                                                               to 255
+``u_src_wb_m1``                    S - 256, or 0 if S <= 256   the same, for source words 256 to 511
+``u_curve_table``                  B                           once per subblock, six cycles after
+                                                               ``sb_valid``
+=================================  ==========================  ==========================================
+
+At 64x64 the two source macros take 256 reads each per pair. The curve
+table is also written once per table word, in a cycle with no read. While
+no pair is issued, no buffer macro is enabled except by the loader's writes.
+The workload run checks the read count of all nine macros with the same
+probes as the clock gates.
 
 Scan
 ~~~~
@@ -782,17 +878,36 @@ result unchanged.
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check passes (CI run of commit 76c70df: the bars of 26 of
-30 and 14 of 20 are met). Five mutants survive, and no input was found that
-shows any of them at the ports:
+Sign-off's mutant check passes. In ``signoff run signoff/ifs.toml --only
+design,bench,mutants,coverage`` on the working tree of 2026-12-22 the
+testbench caught 28 of 30 mutants drawn over all modules (bar 26) and 17 of
+20 in control logic (bar 14). Four more were proved equivalent, and two
+were set aside by the check's rule for mutants that change only a RAM's idle
+pins or unused reads.
 
-- ``u_resid.delay_valid`` stuck at 1 and the inverted reset term in
-  ``u_hfilt``'s clock-gate enable only open clock gates more often. The data
-  registers behind those gates are overwritten before they are read, so
-  only power changes.
-- ``u_seq.src_rd`` stuck at 1 reads the source macro of the buffer being
-  searched in every cycle. The extra reads are never used, and the loader
-  only writes the other buffer.
+Three of the five survivors change only clock-gate and macro activity, which
+no port shows. The workload run built with ``IFS_ACTIVITY_CHECKS`` catches
+each of them by the counts under Clock gating and Memory reads:
+
+- ``u_resid.delay_valid`` stuck at 1 opens delay stages 1 to 6 in every
+  cycle, and their opening counts fail.
+- The inverted reset term in the enable of ``u_hfilt.u_gate_product``
+  closes the gate in reset and opens it in every cycle after, and both the
+  reset check and the opening count fail.
+- ``u_seq.src_rd`` stuck at 1 reads the source macros of the searched
+  buffer in every cycle, and their read counts and the opening count of
+  ``u_resid.u_gate_word`` fail.
+
+Sign-off still counts these three as survivors. It builds the testbench
+without that macro, and it simulates its mutants on a flattened netlist of
+the RTL, in which the probes' hierarchical names do not exist. CI runs the
+workload with the activity checks (``make activity``) and shows each of the
+three faults caught on a copy of the RTL that carries it (``make
+activity-fail``).
+
+Two survivors remain with no test, and no input was found that shows either
+of them at the ports:
+
 - ``u_seq.hsel_hit`` stuck at 1 takes h* from any block's selection. A block's
   selection always arrives while that block waits for it, and the next
   block starts only after slot 4, so no other block's selection can arrive.

@@ -333,6 +333,159 @@ module ifs_tb;
     result_index++;
   endtask
 
+`ifdef IFS_ACTIVITY_CHECKS
+  // GATE AND MACRO ACTIVITY
+  // The probes name gate and macro pins inside dut, which the netlists do not keep, so they are
+  // built only when IFS_ACTIVITY_CHECKS is defined.
+  localparam int GATES = 40;
+  localparam int MACROS = 9;
+  localparam int TABLE_WORDS = 128;                // written once before the blocks
+
+  typedef enum int {
+    PER_STREAM_BEAT, PER_ROW_READ, PER_SOURCE_READ, PER_BEAT, PER_PREDICTED_BEAT, PER_PAIR, PER_SUBBLOCK,
+    PER_TABLE_ACCESS, PER_RESULT
+  } gate_rule_t;
+
+  logic [GATES-1:0]  gate_enable;
+  logic [GATES-1:0]  gate_reset;
+  string             gate_name [GATES];
+  gate_rule_t        gate_rule [GATES];
+  longint            gate_open [GATES] = '{default: 0};     // enable high, unit out of reset
+  bit                gate_reported [GATES] = '{default: 0};
+  logic [MACROS-1:0] macro_enable;
+  logic [MACROS-1:0] macro_write;
+  string             macro_name [MACROS];
+  longint            macro_reads [MACROS] = '{default: 0};
+
+`define IFS_GATE(INDEX, PATH, UNIT, RULE) \
+  assign gate_enable[INDEX] = dut.PATH.en; \
+  assign gate_reset[INDEX] = dut.UNIT.rst; \
+  initial begin gate_name[INDEX] = `"PATH`"; gate_rule[INDEX] = RULE; end
+
+`define IFS_MACRO(INDEX, PATH) \
+  assign macro_enable[INDEX] = dut.PATH.u_macro.ce_in; \
+  assign macro_write[INDEX] = dut.PATH.u_macro.we_in; \
+  initial macro_name[INDEX] = `"PATH`";
+
+  // gates in the order of the data
+  `IFS_GATE(0, u_loader.u_data_gate, u_loader, PER_STREAM_BEAT)
+  `IFS_GATE(1, u_ref_align.u_gate_word, u_ref_align, PER_ROW_READ)
+  `IFS_GATE(2, u_ref_align.u_gate_window, u_ref_align, PER_BEAT)
+  `IFS_GATE(3, u_ref_align.u_gate_taps, u_ref_align, PER_PAIR)
+  `IFS_GATE(4, u_hfilt.u_gate_product, u_hfilt, PER_BEAT)
+  `IFS_GATE(5, u_hfilt.u_gate_half, u_hfilt, PER_BEAT)
+  `IFS_GATE(6, u_hfilt.u_gate_inter, u_hfilt, PER_BEAT)
+  `IFS_GATE(7, u_hfilt.u_gate_taps, u_hfilt, PER_PAIR)
+  `IFS_GATE(8, u_vfilt.u_gate_column, u_vfilt, PER_BEAT)
+  `IFS_GATE(9, u_vfilt.u_gate_product, u_vfilt, PER_PREDICTED_BEAT)
+  `IFS_GATE(10, u_vfilt.u_gate_half, u_vfilt, PER_PREDICTED_BEAT)
+  `IFS_GATE(11, u_vfilt.u_gate_pred, u_vfilt, PER_PREDICTED_BEAT)
+  `IFS_GATE(12, u_resid.u_gate_word, u_resid, PER_SOURCE_READ)
+  `IFS_GATE(13, u_resid.g_delay[0].u_gate_delay, u_resid, PER_PREDICTED_BEAT)
+  `IFS_GATE(14, u_resid.g_delay[1].u_gate_delay, u_resid, PER_PREDICTED_BEAT)
+  `IFS_GATE(15, u_resid.g_delay[2].u_gate_delay, u_resid, PER_PREDICTED_BEAT)
+  `IFS_GATE(16, u_resid.g_delay[3].u_gate_delay, u_resid, PER_PREDICTED_BEAT)
+  `IFS_GATE(17, u_resid.g_delay[4].u_gate_delay, u_resid, PER_PREDICTED_BEAT)
+  `IFS_GATE(18, u_resid.g_delay[5].u_gate_delay, u_resid, PER_PREDICTED_BEAT)
+  `IFS_GATE(19, u_resid.g_delay[6].u_gate_delay, u_resid, PER_PREDICTED_BEAT)
+  `IFS_GATE(20, u_resid.u_gate_diff, u_resid, PER_PREDICTED_BEAT)
+  `IFS_GATE(21, u_resid.u_gate_square, u_resid, PER_PREDICTED_BEAT)
+  `IFS_GATE(22, u_resid.u_gate_part, u_resid, PER_PREDICTED_BEAT)
+  `IFS_GATE(23, u_stats.u_gate_acc, u_stats, PER_PREDICTED_BEAT)
+  `IFS_GATE(24, u_curve.g_gate[1].u_gate, u_curve, PER_SUBBLOCK)
+  `IFS_GATE(25, u_curve.g_gate[2].u_gate, u_curve, PER_SUBBLOCK)
+  `IFS_GATE(26, u_curve.g_gate[3].u_gate, u_curve, PER_SUBBLOCK)
+  `IFS_GATE(27, u_curve.g_gate[4].u_gate, u_curve, PER_SUBBLOCK)
+  `IFS_GATE(28, u_curve.g_gate[5].u_gate, u_curve, PER_SUBBLOCK)
+  `IFS_GATE(29, u_curve.g_gate[6].u_gate, u_curve, PER_SUBBLOCK)
+  `IFS_GATE(30, u_curve.g_gate[7].u_gate, u_curve, PER_SUBBLOCK)
+  `IFS_GATE(31, u_curve.g_gate[8].u_gate, u_curve, PER_SUBBLOCK)
+  `IFS_GATE(32, u_curve.g_gate[9].u_gate, u_curve, PER_SUBBLOCK)
+  `IFS_GATE(33, u_curve.g_gate[10].u_gate, u_curve, PER_SUBBLOCK)
+  `IFS_GATE(34, u_curve.u_port_gate, u_curve, PER_TABLE_ACCESS)
+  `IFS_GATE(35, u_cost.u_product_gate, u_cost, PER_SUBBLOCK)
+  `IFS_GATE(36, u_cost.u_split_gate, u_cost, PER_SUBBLOCK)
+  `IFS_GATE(37, u_cost.u_cost_gate, u_cost, PER_SUBBLOCK)
+  `IFS_GATE(38, u_cost.u_run_gate, u_cost, PER_SUBBLOCK)
+  `IFS_GATE(39, u_result.u_data_gate, u_result, PER_RESULT)
+
+  // macros: reference banks, source halves, curve table
+  `IFS_MACRO(0, u_ref_w0_b0)
+  `IFS_MACRO(1, u_ref_w0_b1)
+  `IFS_MACRO(2, u_ref_w1_b0)
+  `IFS_MACRO(3, u_ref_w1_b1)
+  `IFS_MACRO(4, u_src_w0_m0)
+  `IFS_MACRO(5, u_src_w0_m1)
+  `IFS_MACRO(6, u_src_w1_m0)
+  `IFS_MACRO(7, u_src_w1_m1)
+  `IFS_MACRO(8, u_curve_table)
+
+`undef IFS_GATE
+`undef IFS_MACRO
+
+  // Sampled with the other signals at the falling edge, where each gate's latch takes its enable for
+  // the next rising edge.
+  always @(negedge clk) begin
+    if (core_powered) begin
+      for (int gate = 0; gate < GATES; gate++) begin
+        if (gate_reset[gate] === 1'b1 && gate_enable[gate] !== 1'b1 && !gate_reported[gate]) begin
+          gate_reported[gate] = 1'b1;
+          fail($sformatf("clock gate %s closed while its unit is in reset", gate_name[gate]));
+        end
+        if (gate_reset[gate] === 1'b0 && gate_enable[gate] === 1'b1)
+          gate_open[gate]++;
+      end
+      for (int macro = 0; macro < MACROS; macro++) begin
+        if (macro_enable[macro] === 1'b1 && macro_write[macro] === 1'b0)
+          macro_reads[macro]++;
+      end
+    end
+  end
+
+  // Every block of the run is searched in full, five pairs, in buffers 0, 1, 0 and so on from the reset.
+  task automatic check_activity(input int lane_count);
+    longint per_rule [PER_RESULT + 1] = '{default: 0};
+    longint reads [MACROS] = '{default: 0};
+    int width;
+    int height;
+    int buffer;
+    int source_words;
+
+    for (int index = 0; index < desc_total; index++) begin
+      width = 8 << desc_mem[index][17:16];
+      height = 8 << desc_mem[index][19:18];
+      buffer = index % 2;
+      source_words = height * width / 8;
+      per_rule[PER_ROW_READ] += 5 * (height + 7) * width / 8;
+      per_rule[PER_SOURCE_READ] += 5 * source_words;
+      per_rule[PER_BEAT] += 5 * (height + 7) * width / lane_count;
+      per_rule[PER_PREDICTED_BEAT] += 5 * height * width / lane_count;
+      per_rule[PER_PAIR] += 5;
+      per_rule[PER_SUBBLOCK] += 5 * (width / 8) * (height / 8);
+      reads[2 * buffer] += 5 * (height + 7) * width / 8;
+      reads[2 * buffer + 1] += 5 * (height + 7) * width / 8;
+      reads[4 + 2 * buffer] += 5 * (source_words < 256 ? source_words : 256);
+      reads[4 + 2 * buffer + 1] += 5 * (source_words < 256 ? 0 : source_words - 256);
+      reads[8] += 5 * (width / 8) * (height / 8);
+    end
+    per_rule[PER_STREAM_BEAT] = beats_taken;
+    per_rule[PER_TABLE_ACCESS] = per_rule[PER_SUBBLOCK] + TABLE_WORDS;
+    per_rule[PER_RESULT] = results_seen;
+
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gate_open[gate] != per_rule[gate_rule[gate]])
+        fail($sformatf("clock gate %s opened %0d times, expected %0d (%s)", gate_name[gate], gate_open[gate],
+                       per_rule[gate_rule[gate]], gate_rule[gate].name()));
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (macro_reads[macro] != reads[macro])
+        fail($sformatf("macro %s read %0d times, expected %0d", macro_name[macro], macro_reads[macro], reads[macro]));
+    end
+    $display("workload: %0d clock gates and %0d macros checked, %0d predicted beats, %0d table reads",
+             GATES, MACROS, per_rule[PER_PREDICTED_BEAT], reads[8]);
+  endtask
+`endif
+
   // RING DOMAIN MONITOR
   always @(negedge ring_clk) begin
     logic held_valid;
@@ -887,6 +1040,10 @@ module ifs_tb;
           fail($sformatf("result %0d came %0d cycles after the one before, expected 5 * P + Lh = %0d", index, period, expected));
       end
     end
+`ifdef IFS_ACTIVITY_CHECKS
+    if (measured_lanes == 2 || measured_lanes == 4 || measured_lanes == 8)
+      check_activity(measured_lanes);
+`endif
     $display("FIGURE cycles_per_pair %0.2f", per_pair);
     $display("FIGURE lanes %0d", measured_lanes);
   endtask
