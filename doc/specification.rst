@@ -597,46 +597,104 @@ Scan
 Floorplan
 ---------
 
-The block is landscape, about 1.5:1, at a starting utilization of 54%
-(cell and macro area over core area). The outline follows from the areas
-below, with the cell area taken at an average of 0.13 um\ :sup:`2` a cell
-(ASAP7 rows are 0.27 um high, and the design's mix of about one scan flop of 1.35 um
-in five cells with gates of 0.2 to 0.5 um averages 0.49 um in width).
+The block is landscape, 1.5:1, at a starting utilization of 54% (cell and
+macro area over core area). The plan sized it from an estimate of the cell
+area. The outline was frozen with the RTL (LANES = 4) from the areas that
+synthesis then gave, and it no longer follows the netlist.
 
-==========================  ===========================  ================
-item                        size                         area (um\ :sup:`2`)
-==========================  ===========================  ================
-fakeram_256x128, 8          16.72 x 84.0 um each         11,236
-fakeram7_128x64, 1          16.72 x 21.6 um              361
-cells, about 50,000         0.13 um\ :sup:`2` each       6,500
-total                                                    18,097
-core at 54%                                              33,513
-==========================  ===========================  ================
+==========================  ==============================  ==============================
+item                        plan estimate                   frozen with the RTL
+==========================  ==============================  ==============================
+fakeram_256x128, 8          11,236 um\ :sup:`2`              11,236 um\ :sup:`2`
+fakeram7_128x64, 1          361 um\ :sup:`2`                 361 um\ :sup:`2`
+cells                       about 50,000 placed, 6,500       36,806 synthesized,
+                            um\ :sup:`2` at 0.13 each        5,383 um\ :sup:`2`
+core at 54%                 33,513 um\ :sup:`2`              31,445 um\ :sup:`2`
+core, 1.5:1                 about 224 x 150 um              217.2 x 144.8 um
+==========================  ==============================  ==============================
 
-A square-root split at 1.5:1 gives 224 x 150 um. The macro row is a little
-wider (4 x (2 x 16.72 + 15) + 15 + 16.72 = 225.5 um), so it sets the width,
-and the core is about 225.5 x 149 um.
+The plan's figure of about 50,000 placed cells was its estimate for LANES =
+4. Trial synthesis and placement corrected it: LANES = 4 is the setting
+nearest to that size, with 42,735 cells routed (route-2), while LANES = 8
+gave 61,082 placed cells (trial-lanes8). The planned size is therefore about
+43,000 placed cells at LANES = 4, and the cell area of the frozen netlist
+sizes the core.
+
+The core is rounded up to whole sites (0.054 um) and rows (0.27 um), and the
+die adds 1.08 um on each side:
+
+=====================  =====================================================
+item                   value
+=====================  =====================================================
+core                   (1.080, 1.080) to (218.322, 146.070) um,
+                       217.188 x 144.990 um, 1.498:1
+starting utilization   53.9%
+die                    219.348 x 147.150 um, 32,277 um\ :sup:`2`
+=====================  =====================================================
 
 Macros
 ~~~~~~
 
 - The eight 256x128 macros form a row along the north edge, as four pairs
-  whose signal pins face each other across a shared channel of about 15 um.
+  whose signal pins face each other across a shared channel of 15 um.
   From west to east the pairs are buffer 0 window, buffer 1 window, buffer 0
   source and buffer 1 source. Neighbouring pairs stand back to back.
 - The kit's macro has its pins on the west edge, with clock, address and
   control at the north end. The west macro of a pair is placed S and the
   east one FS, so both have their signal pins on the channel and their
   clock, address and control pins at the south end, next to the logic.
-- The curve table sits at the east end of the row, 15 um east of the last
-  pair, above the curve and cost logic, with its clock pin at its south end.
-- Rows beside a macro are kept clear for half a channel, and rows below the
-  row for 2.16 um.
+- The curve table sits at the east end of the row, flush with the core's
+  east edge and 6.71 um east of the last pair, with its pins facing west
+  and its clock pin at its south end. Below it, east of the last pair, rows
+  about 16 um wide reach up from the logic band to 2.16 um under the table,
+  so the curve and cost logic can be placed next to the table's pins.
+- Rows beside a macro are kept clear for half a pair's channel (7.5 um), and
+  rows below a macro for 2.16 um. Channels therefore hold no rows. A soft
+  blockage reaching 6 um below the macros keeps the placer off the first
+  3.84 um of rows under each pair's mouth.
+
+The four pairs and their channels take 4 x (2 x 16.72 + 15) = 193.76 um, and
+with the table 210.48 um, which leaves 6.71 um of the 217.19 um core for one
+more channel. The plan's row, with 15 um west of the table too, needs 225.5
+um. We gave the spare width to the table's channel, because it carries far
+fewer pins than a pair's channel, and counted the vertical tracks (M3, M5
+and M7 at 0.036, 0.048 and 0.064 um pitch) against the signal pins that
+leave each channel downwards. Each pair's channel also holds two pairs of M5
+supply straps, whose via stacks to M8 leave pads on M7, and these cost about
+16 tracks on M5 and 13 on M7:
+
+=======================  ============  ========================  ===========================
+channel                  signal pins   vertical tracks, after    use of the tracks
+                                       the router's 25% derate
+=======================  ============  ========================  ===========================
+pair, 15 um              534           933, 700                  76%
+curve table, 6.71 um     138           429, 322                  43%
+pair, 13.1 um (option)   534           810, 608                  88%
+=======================  ============  ========================  ===========================
+
+Narrowing the four pair channels to 13.1 um instead would have left 15 um
+for the table, but would load each pair's channel to 88% of its tracks, more
+than any spot of route-2's global route (82% at most). Moving the table
+below the row was the other choice. It would put the table's pins straight
+into the logic, but its 24 um wide keep-out at the east edge would cut the
+rows east of the last pair off from the band and leave them as a pocket
+reached only over the table.
+
+The rows east of the last pair, below the table, are the only rows at the
+height of the source buffers' read pins (y 109 to 146 once the macros are
+flipped). Besides curve and cost logic, the placer puts part of the source
+read multiplexers there, and their nets cross the last macro on M6, the
+only horizontal layer over a macro. We tried a partial placement blockage
+(30% density) over those rows in global placement. It drove out the curve
+logic but not the read multiplexers (186 read nets ending there against
+174), raised the global route's overflowed edges from 1 to 7 and the wire
+length by 2%, so the rows stay open. Detailed routing ends clean with them
+(route-3).
 
 Logic band
 ~~~~~~~~~~
 
-Below the macros a band about 62 um high holds the datapath in the order of
+Below the macros a band about 59 um high holds the datapath in the order of
 the data, from west to east:
 
 #. input registers, the descriptor queue and the loader;
@@ -664,7 +722,7 @@ Clock tree
 ----------
 
 The root is the ``clk`` pin at the southwest corner. A trunk runs about
-150 um to the centre of the logic band (112 um east and 31 um north). From
+132 um to the centre of the logic band (101 um east and 31 um north). From
 there a delay-matched H-tree reaches taps across the band and under the
 macro row, with the tap delays within about 20 ps of each other. The tree
 builder then balances every leaf net from the taps, each gated net listed as
@@ -674,23 +732,31 @@ to its branch.
 The trunk and the H-tree arms are routed on M5 and M7 (with M6 for the
 east-west runs, see As built) with a non-default rule (double width and
 spacing). Clock wires are estimated with the M5
-resistance of about 19 ohm/um rather than the platform's 51 ohm/um. For the
+resistance of about 19 ohm/um rather than the platform's 51 ohm/um. For a
 150 um trunk that is 2.9 kohm and 26 fF, an Elmore delay of 37 ps for the
 bare wire, where the stock estimate gives 99 ps.
 
-Flipping the 256x128 macros brings their clock pins to about 65 um above the
+Flipping the 256x128 macros brings their clock pins to 61.4 um above the
 core's south edge, within about 135 um of the band centre. Unflipped, the
 farthest of them would be about 330 um of wire from the corner. The table's
-clock pin lies at its south end, about 127 um up on the east side and about
-190 um from the band centre, so it is served by a tap of its own.
+clock pin lies at its south end, 123 um up at the east end and about 185 um
+from the band centre. It has no tap of its own: like every macro, it has a
+clock buffer fed from the net of the nearest leaf buffer of the register
+tree, which is about 74 um of wire down the rows beside the last pair. The
+table is the latest clock sink, by about 10 ps after the tree and 4 ps
+routed.
 
-==============================  ===========  ===========  =============================
-figure at SS                    limit        estimate     measured, routed (route-2)
-==============================  ===========  ===========  =============================
-insertion delay                 350 ps       290 ps       241 ps
-skew                            80 ps                     55 ps
-H-tree tap spread               20 ps                     1.4 ps
-==============================  ===========  ===========  =============================
+==============================  ===========  ===========  ==================  ==================
+figure at SS                    limit        estimate     after the tree      routed
+                                                          (route-3)           (route-3)
+==============================  ===========  ===========  ==================  ==================
+insertion delay                 350 ps       290 ps       328 ps              222 ps
+skew                            80 ps                     42 ps               31 ps
+H-tree tap spread               20 ps                     6.2 ps              5.2 ps
+==============================  ===========  ===========  ==================  ==================
+
+After the tree the wires are estimated at M5's resistance; routed, they are
+extracted, which gives about a third less.
 
 The ring clock has its own small tree from its pin on the south edge.
 
@@ -751,7 +817,7 @@ Budgets
 Area and cells
 ~~~~~~~~~~~~~~
 
-- Macros take 11,597 um\ :sup:`2`, 35% of the core.
+- Macros take 11,597 um\ :sup:`2`, 37% of the frozen core.
 - The plan is about 50,000 placed cells at LANES = 4, a margin of two against
   the specified limit of 100,000.
 - Hold repair is part of that count. The macros' inputs need about 50 ps
