@@ -186,30 +186,37 @@ own-checks-fail: $(RESULTS)/6_final.def $(RESULTS)/6_final.odb $(BUILD)/placed.d
 	! python3 scripts/check_final.py --def $(RESULTS)/6_final.def --lef $(PNR_LEFS) \
 	  --floorplan $(BAD)/narrow_core.json >$(BAD)/utilization.txt
 	grep -q '^FAIL utilization' $(BAD)/utilization.txt
+	! python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --lef $(PNR_LEFS) --config flow/config.mk \
+	  --floorplan $(BAD)/wide_core.json >$(BAD)/outline.txt
+	grep -q 'has an aspect of 1.620' $(BAD)/outline.txt
 	! IFS_IN=$(RESULTS)/6_final.odb IFS_OUT=$(BAD)/loops.txt IFS_CORNER=slow IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" \
 	  IFS_SDC=$(BAD)/fast_clock.sdc IFS_PLATFORM=$(ASAP7) $(PNR_RUN) flow/report_loops.tcl >$(BAD)/loops.log 2>&1
 	grep -q '^FAIL: .*setup slack' $(BAD)/loops.txt
 	! IFS_IN=$(RESULTS)/3_place.odb IFS_OUT=$(BAD)/clock.txt IFS_ROUTED=0 IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" \
 	  $(CLOCK_LIMITS) $(CHECK_RUN) flow/report_clock.tcl >$(BAD)/clock.log 2>&1
 	grep -q '^FAIL: .*no tap of the designed tree' $(BAD)/clock.txt
-	@grep -h FAIL $(BAD)/slvt.txt $(BAD)/utilization.txt $(BAD)/loops.txt $(BAD)/clock.txt
+	@grep -h -A3 FAIL $(BAD)/slvt.txt $(BAD)/utilization.txt $(BAD)/outline.txt $(BAD)/loops.txt $(BAD)/clock.txt
 
 # HAND-OFF VIEWS
-# GDS, LEF abstract, netlist, the functional SDC, and a Liberty model and a SPEF for each corner, each
-# corner written in a session of its own from an SDC without the driving cells.
+# GDS, LEF abstract and netlist, a SPEF for each corner, and for each mode and corner an SDC with plain
+# port delays and a Liberty model, one corner a session. Every view SDC is checked as it is handed over.
 VIEWS := build/views
+VIEW_CHECK := build/view-check
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
 CORNER_LIBS_slow := $(PNR_LIBS) $(MACRO_LIBS)
 CORNER_LIBS_fast := $(FAST_LIBS) $(MACRO_LIBS)
 CORNER_LIBS_typical := $(TYPICAL_LIBS) $(MACRO_LIBS)
+VIEW_PAIRS := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
 
-.PHONY: views
-views: $(VIEWS)/ifs.gds $(VIEWS)/ifs.lef $(VIEWS)/ifs.v $(VIEWS)/ifs.sdc \
-  $(foreach corner,slow typical fast,$(VIEWS)/ifs_$(corner).lib)
+.PHONY: views views-check views-check-fail
+views: $(VIEWS)/ifs.gds $(VIEWS)/ifs.lef $(VIEWS)/ifs.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ifs_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/ifs_$(mode).sdc) \
+  $(foreach pair,$(VIEW_PAIRS),$(VIEWS)/ifs_$(pair).sdc $(VIEWS)/ifs_$(pair).lib) views-check
 
 $(VIEWS)/ifs.gds: $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS) && cp $< $@
-
-$(VIEWS)/ifs.sdc: constraints/func.sdc
 	mkdir -p $(VIEWS) && cp $< $@
 
 $(VIEWS)/ifs.v: $(RESULTS)/6_final.odb flow/write_verilog.tcl
@@ -220,12 +227,71 @@ $(VIEWS)/ifs.lef: $(RESULTS)/6_final.odb flow/write_views.tcl
 	mkdir -p $(VIEWS)
 	IFS_IN=$< IFS_LEF=$@ $(PNR_RUN) flow/write_views.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
 
-$(VIEWS)/ifs_%.lib: $(RESULTS)/6_final.odb flow/write_views.tcl constraints/func.sdc
+$(VIEWS)/ifs_%.spef: $(RESULTS)/6_final.odb flow/write_views.tcl
 	mkdir -p $(VIEWS)
-	grep -v set_driving_cell constraints/func.sdc >$(VIEWS)/ifs_$*.view.sdc
-	IFS_IN=$< IFS_LIB=$@ IFS_SPEF=$(VIEWS)/ifs_$*.spef IFS_CORNER=$* IFS_LIBS="$(CORNER_LIBS_$*)" \
-	  IFS_SDC=$(VIEWS)/ifs_$*.view.sdc IFS_PLATFORM=$(ASAP7) $(PNR_RUN) flow/write_views.tcl >$@.log 2>&1 || \
-	  (tail $@.log; exit 1)
+	IFS_IN=$< IFS_SPEF=$@ IFS_PLATFORM=$(ASAP7) $(PNR_RUN) flow/write_views.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+# The port delays count from the mean clock arrival at the registers, which differs by corner, so each
+# corner has its own SDC. The names without a corner hold the slow corner's, at which the block is closed.
+define view_sdc
+$(VIEWS)/ifs_$(1)_%.sdc: $(RESULTS)/6_final.odb $(VIEWS)/ifs_%.spef constraints/$(1).sdc flow/write_view_sdc.tcl
+	IFS_IN=$$< IFS_MODE_SDC=constraints/$(1).sdc IFS_PARASITICS=$(VIEWS)/ifs_$$*.spef IFS_CORNER=$$* \
+	  IFS_LIBS="$$(CORNER_LIBS_$$*)" IFS_OUT=$$@ $$(PNR_RUN) flow/write_view_sdc.tcl >$$@.log 2>&1 || (tail $$@.log; exit 1)
+	grep '^MEAN' $$@.log
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
+
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/ifs_$(mode).sdc): $(VIEWS)/ifs_%.sdc: $(VIEWS)/ifs_%_slow.sdc
+	cp $< $@
+
+# The case analysis of each mode decides which port checks the model holds (functional inputs or scan
+# inputs), so each mode has its own model.
+$(foreach pair,$(VIEW_PAIRS),$(VIEWS)/ifs_$(pair).lib): $(VIEWS)/ifs_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/ifs_%.sdc \
+  flow/write_views.tcl
+	grep -v set_driving_cell $(VIEWS)/ifs_$*.sdc >$(VIEWS)/ifs_$*.model.sdc
+	IFS_IN=$< IFS_LIB=$@ IFS_LIB_NAME=ifs_$* IFS_SDC=$(VIEWS)/ifs_$*.model.sdc \
+	  IFS_PARASITICS=$(VIEWS)/ifs_$(call view_corner,$*).spef IFS_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" \
+	  $(PNR_RUN) flow/write_views.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+# VIEW SDC CHECK
+# Each view SDC is read with only the Liberty files, the view netlist and the SPEF, in a session without
+# environment, and its worst slacks are set against the block's own SDC on the routed database.
+views-check: $(foreach pair,$(VIEW_PAIRS),$(VIEW_CHECK)/$(pair).txt)
+	@cat $^
+
+# $(1) view SDC, $(2) corner, $(3) mode, $(4) stem of the session's script and report
+define view_check_script
+mkdir -p $(dir $(4))
+printf '%s\n' "set view_liberty {$(CORNER_LIBS_$(2))}" "set view_netlist $(abspath $(VIEWS)/ifs.v)" \
+  "set view_parasitics $(abspath $(VIEWS)/ifs_$(2).spef)" "set view_sdc $(abspath $(1))" "set view_mode $(3)" \
+  "set view_corner $(2)" "set view_report $(abspath $(4)).view.txt" "source $(CURDIR)/flow/check_view_sdc.tcl" \
+  >$(4).tcl
+endef
+
+$(VIEW_CHECK)/%.txt: $(VIEWS)/ifs_%.sdc $(VIEWS)/ifs.v $(RESULTS)/6_final.odb flow/check_view_sdc.tcl \
+  flow/report_mode_slack.tcl scripts/compare_slack.py
+	mkdir -p $(VIEW_CHECK)
+	IFS_IN=$(RESULTS)/6_final.odb IFS_SDC=constraints/$(call view_mode,$*).sdc IFS_MODE=$(call view_mode,$*) \
+	  IFS_CORNER=$(call view_corner,$*) IFS_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" \
+	  IFS_PARASITICS=$(VIEWS)/ifs_$(call view_corner,$*).spef IFS_OUT=$(VIEW_CHECK)/$*.flow.txt \
+	  $(PNR_RUN) flow/report_mode_slack.tcl >$(VIEW_CHECK)/$*.flow.log 2>&1 || (tail $(VIEW_CHECK)/$*.flow.log; exit 1)
+	$(call view_check_script,$<,$(call view_corner,$*),$(call view_mode,$*),$(VIEW_CHECK)/$*)
+	env -i $(PNR_RUN) $(VIEW_CHECK)/$*.tcl >$(VIEW_CHECK)/$*.view.log 2>&1 || \
+	  (cat $(VIEW_CHECK)/$*.view.txt; tail -3 $(VIEW_CHECK)/$*.view.log; exit 1)
+	python3 scripts/compare_slack.py $(VIEW_CHECK)/$*.flow.txt $(VIEW_CHECK)/$*.view.txt >$@.tmp || (cat $@.tmp; exit 1)
+	mv $@.tmp $@
+
+# The check is seen to fail on two bad inputs: the block's own functional SDC, which sources the arrival
+# helper, and the fast corner's view SDC timed at the slow corner.
+views-check-fail: $(VIEWS)/ifs.v $(VIEWS)/ifs_slow.spef $(VIEWS)/ifs_func_fast.sdc $(VIEW_CHECK)/func_slow.txt
+	$(call view_check_script,constraints/func.sdc,slow,func,$(VIEW_CHECK)/bad/sources)
+	! env -i $(PNR_RUN) $(VIEW_CHECK)/bad/sources.tcl >$(VIEW_CHECK)/bad/sources.view.log 2>&1
+	grep '^FAIL: .*sources a file' $(VIEW_CHECK)/bad/sources.view.txt
+	$(call view_check_script,$(VIEWS)/ifs_func_fast.sdc,slow,func,$(VIEW_CHECK)/bad/corner)
+	env -i $(PNR_RUN) $(VIEW_CHECK)/bad/corner.tcl >$(VIEW_CHECK)/bad/corner.view.log 2>&1
+	! python3 scripts/compare_slack.py $(VIEW_CHECK)/func_slow.flow.txt $(VIEW_CHECK)/bad/corner.view.txt \
+	  >$(VIEW_CHECK)/bad/corner.txt
+	grep '^FAIL: .*differs' $(VIEW_CHECK)/bad/corner.txt
 
 # SIGN-OFF
 # From a clean checkout: every stage to the GDS, the own checks, the scan shift of the final netlist, the
@@ -234,7 +300,7 @@ $(VIEWS)/ifs_%.lib: $(RESULTS)/6_final.odb flow/write_views.tcl constraints/func
 .PHONY: signoff signoff-run scan-shift-final
 signoff: final
 	@failed=""; \
-	for target in own-checks own-checks-fail scan-shift-final views signoff-run; do \
+	for target in own-checks own-checks-fail scan-shift-final views views-check-fail signoff-run; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -345,11 +411,11 @@ activity-fail-%:
 	! tail -1 $(ACTIVITY)/$*/sim.log | grep -q '^BENCH PASS'
 	@echo "$*: $$(grep -m1 '^ERROR' $(ACTIVITY)/$*/sim.log)"
 
-# The landing check: function and coverage, model, reset states, the flow through global placement with
-# its checks, the scan shift, and the flow on to the GDS with the own checks of the tree and the routed
-# design.
+# The landing check: function and coverage, model, reset states, the activity checks, the flow through
+# global placement with its checks, the scan shift, and the flow on to the GDS with the own checks of the
+# tree and the routed design and the hand-off views with their check.
 ci: function model-test reset-x activity activity-fail ci-place scan-shift route-checks
 
 .PHONY: route-checks
 route-checks: final
-	$(MAKE) --no-print-directory own-checks own-checks-fail
+	$(MAKE) --no-print-directory own-checks own-checks-fail views views-check-fail
