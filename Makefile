@@ -136,7 +136,7 @@ CLOCK_LIMITS := IFS_INSERTION_MAX=350 IFS_SKEW_MAX=80 IFS_TAP_SPREAD_MAX=20
 .PHONY: own-checks clock-check loops-check final-check
 own-checks: clock-check loops-check final-check
 
-clock-check: $(CHECK_DIR)/clock_cts.txt $(CHECK_DIR)/clock_final.txt
+clock-check: $(CHECK_DIR)/clock_cts.txt $(CHECK_DIR)/clock_final.txt $(CHECK_DIR)/clock_final_fast.txt
 
 $(CHECK_DIR)/clock_cts.txt: $(RESULTS)/4_cts.odb flow/report_clock.tcl flow/set_rc.tcl constraints/func.sdc
 	mkdir -p $(CHECK_DIR)
@@ -148,6 +148,13 @@ $(CHECK_DIR)/clock_final.txt: $(RESULTS)/6_final.odb flow/report_clock.tcl const
 	mkdir -p $(CHECK_DIR)
 	IFS_IN=$< IFS_OUT=$@.tmp IFS_ROUTED=1 IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" $(CLOCK_LIMITS) $(CHECK_RUN) \
 	  flow/report_clock.tcl >$@.log 2>&1 || (cat $@.tmp; tail -5 $@.log; exit 1)
+	mv $@.tmp $@ && cat $@
+
+# The same at the fast corner, for the arrivals that the integration notes give.
+$(CHECK_DIR)/clock_final_fast.txt: $(RESULTS)/6_final.odb flow/report_clock.tcl constraints/func.sdc
+	mkdir -p $(CHECK_DIR)
+	IFS_IN=$< IFS_OUT=$@.tmp IFS_ROUTED=1 IFS_CORNER=fast IFS_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" $(CLOCK_LIMITS) \
+	  $(CHECK_RUN) flow/report_clock.tcl >$@.log 2>&1 || (cat $@.tmp; tail -5 $@.log; exit 1)
 	mv $@.tmp $@ && cat $@
 
 loops-check: $(CHECK_DIR)/loops_slow.txt $(CHECK_DIR)/loops_fast.txt

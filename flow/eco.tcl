@@ -12,9 +12,8 @@ set spef $reports/5_2_eco.spef
 # MARGINS
 # The ECO runs when setup at the slow corner is under 0 ps or hold at either corner under 5 ps, since flat
 # timing at a top level reads hold inside a block 4 to 6 ps worse than the block alone. Repair aims at 10
-# ps of setup, because rerouted wires move slack by a few ps, and at the
-# flow's own hold margin of 15 ps (HOLD_SLACK_MARGIN). What a round leaves on the extracted wires is taken
-# up by the next one.
+# ps of setup, because rerouted wires move slack by a few ps, and at the flow's own hold margin of 15 ps
+# (HOLD_SLACK_MARGIN). What a round leaves on the extracted wires is taken up by the next one.
 set setup_floor 0.0
 set hold_floor 5.0
 set setup_target 10.0

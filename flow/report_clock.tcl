@@ -1,6 +1,7 @@
 # CLOCK INSERTION AND SKEW
-# Arrival of the rising clock edge at every register and macro clock pin of clk, at the slow corner with
-# the late derate, on a built tree: estimated wires after the tree, extracted wires once routed.
+# Arrival of the rising clock edge at every register and macro clock pin of clk, at one corner (IFS_CORNER,
+# the slow one unless named) with the late derate, on a built tree: estimated wires after the tree,
+# extracted wires once routed.
 # Insertion is the latest arrival, skew the spread between the latest and the earliest. The report goes
 # to IFS_OUT; the script ends with an error when insertion or skew is over its limit, or when a pin has
 # no arrival.
@@ -66,7 +67,8 @@ foreach row $rows {
 }
 
 set out [open $::env(IFS_OUT) w]
-puts $out "CLOCK clk at the slow corner, late derate, [expr {$::env(IFS_ROUTED) ? {extracted} : {estimated}}] wires"
+set corner_name [expr {[info exists ::env(IFS_CORNER)] ? $::env(IFS_CORNER) : "slow"}]
+puts $out "CLOCK clk at the $corner_name corner, late derate, [expr {$::env(IFS_ROUTED) ? {extracted} : {estimated}}] wires"
 puts $out [format "%-10s %6s %9s %9s %9s" kind pins "min ps" "mean ps" "max ps"]
 foreach kind {register gated macro} {
   if {![dict exists $by_kind $kind]} { puts $out [format "%-10s %6d" $kind 0]; continue }
