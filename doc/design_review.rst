@@ -2,7 +2,11 @@ ENTRESOL-IFS design review
 ==========================
 
 The design review of the plan gave nineteen findings, and two more came up
-while the vectors and the interface were written. Each has a fix in the
+while the vectors and the interface were written. The floorplan of the
+frozen 1.5:1 outline (specification, Floorplan) had a review of its own,
+which worked the row width, the channels' pins against their tracks, the
+clock's reach and the supply of the moved table, and gave six more
+(DR-22 to DR-27). Each has a fix in the
 specification or the interface description, and a testbench run or a flow
 run that shows it.
 
@@ -204,3 +208,53 @@ extremes and random. Flow runs are named by what they check.
        the fraction is zero whenever the index is clamped.
      - extremes and sizes against the model
      - passes (sign-off bench, commit 367a1c1)
+   * - DR-22
+     - The rows east of the last pair, below the curve table, are the only
+       rows at the height of the source buffers' read pins. The placer puts
+       read multiplexers there (174 read nets), and their wires cross the
+       last macro on M6, the one horizontal layer over it. Global routing
+       left one M6 edge over its derated capacity there.
+     - medium
+     - A partial blockage (30%) over those rows was tried and made it worse
+       (186 read nets, 7 edges over, 2% more wire), so the rows stay open
+       and the crossing is stated in the specification.
+     - route-3: detailed routing with 0 violations, sign-off routing and DRC
+     - passes (route-3, signoff-2)
+   * - DR-23
+     - The track count of the channels left out the supply straps and their
+       via pads, and compared the 13.1 um option with a spot over a macro.
+     - low
+     - The count now takes 16 M5 and 13 M7 tracks off each pair's channel:
+       76% of 700 tracks, 88% for the 13.1 um option, 43% for the table's.
+     - specification, Floorplan
+     - corrected
+   * - DR-24
+     - The clock text still gave the 1.62:1 trunk and route-2's figures, and
+       a tap of its own for the curve table, which it does not have.
+     - low
+     - The trunk (132.2 um), the macro pins' height (61.4 um) and the
+       table's feed from a leaf buffer's net are stated, with route-3's
+       figures after the tree and routed.
+     - make clock-check on route-3
+     - corrected; insertion 328 ps after the tree, 313 ps routed (limit 350)
+   * - DR-25
+     - The budgets gave the macros 35% of the core, a share of the plan's
+       larger core.
+     - low
+     - 37% of the frozen core.
+     - specification, Budgets
+     - corrected
+   * - DR-26
+     - The outline was one site wider than rounding up gives (4,023 sites
+       for 217.18 um).
+     - low
+     - 4,022 sites, 217.188 um; die 32,277 um2.
+     - make check-floorplan, sign-off goal die_area_um2
+     - passes (route-3, signoff-2)
+   * - DR-27
+     - The channel mouths' soft blockages were said to be 6 um deep, but
+       rows stop 2.16 um under the macros, so they cover 3.84 um of rows.
+     - low
+     - The specification states the rows they cover.
+     - specification, Macros
+     - corrected

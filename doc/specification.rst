@@ -743,20 +743,20 @@ clock pin lies at its south end, 123 um up at the east end and about 185 um
 from the band centre. It has no tap of its own: like every macro, it has a
 clock buffer fed from the net of the nearest leaf buffer of the register
 tree, which is about 74 um of wire down the rows beside the last pair. The
-table is the latest clock sink, by about 10 ps after the tree and 4 ps
-routed.
+table is the latest clock sink, by about 10 ps after the tree.
 
 ==============================  ===========  ===========  ==================  ==================
 figure at SS                    limit        estimate     after the tree      routed
                                                           (route-3)           (route-3)
 ==============================  ===========  ===========  ==================  ==================
-insertion delay                 350 ps       290 ps       328 ps              222 ps
-skew                            80 ps                     42 ps               31 ps
-H-tree tap spread               20 ps                     6.2 ps              5.2 ps
+insertion delay                 350 ps       290 ps       328 ps              313 ps
+skew                            80 ps                     42 ps               42 ps
+H-tree tap spread               20 ps                     6.2 ps              4.9 ps
 ==============================  ===========  ===========  ==================  ==================
 
 After the tree the wires are estimated at M5's resistance; routed, they are
-extracted, which gives about a third less.
+extracted. Both figures come from our own clock check (``make
+clock-check``), at the late derate.
 
 The ring clock has its own small tree from its pin on the south edge.
 
@@ -767,12 +767,12 @@ As built
 builder runs, and ``flow/post_cts.tcl`` hangs the macros on the tree after
 it:
 
-- The trunk is four BUFx12f buffers over 133.6 um, from the pin at
-  (9.0, 0.0) north to the band's centre line and east to its centre at
-  (113.8, 28.9).
+- The trunk is four BUFx12f buffers over 132.2 um, from the pin at the
+  southwest corner north to the band's centre line and east to its centre
+  at about (109.7, 31.6).
 - One H level splits the band into its west and east halves, with a buffer
   at the centre of each, at equal distance from the trunk's end. Its taps
-  were measured 1.4 ps apart on extracted wires.
+  were measured 4.9 ps apart on extracted wires (route-3).
 - The tree builder first builds the 40 gated nets, then the trees below the
   two taps, so that those are balanced against the time behind each gate.
 - Deeper H levels were measured worse (run ``clock-tree``): with 4 taps the
@@ -786,8 +786,8 @@ it:
   before the tree and gets a buffer of its own after it, in the row below
   the macro, fed from the net that feeds the nearest leaf buffer of the
   register tree; the macros' pins then sit at the leaves' depth. On
-  extracted wires they arrive 225 ps on average, against 204 ps at the
-  registers.
+  extracted wires at SS they arrive 299 ps on average, against 280 ps at
+  the registers and 282 ps at the gated registers (route-3).
 
 Power
 -----
