@@ -13,6 +13,7 @@ trial-lanes4 (LANES = 4)      9dcfbe2  placement  +26.4     0         +5.0      
 trial-lanes8 (LANES = 8)      9dcfbe2  placement  +33.4     0         +5.0      not run    -      61,082   9,440
 route-1 (stock tree)          62c8256  sign-off   +86.1     0         -14.7     not read   224    41,999   6,312
 route-2, signoff-1            4fb1f51  sign-off   +83.6     0         +11.7     0          0      42,735   6,404
+route-3, signoff-2            1a2bd42  sign-off   +93.8     0         +7.8      4, free    0      42,241   6,365
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
 From route-1 on, WNS and hold are sign-off's (extracted, propagated
@@ -23,4 +24,6 @@ Area is the standard-cell area; the nine macros add 11,597 um2. The LANES
 changed, and it is not the design. Records: ``trial-placement.rst``,
 ``route-1.rst`` (made on the working tree of that commit), ``clock-tree.rst``
 (tap count of the designed tree, measured after the tree), ``route-2.rst``
-(with the sign-off run), ``rtl-freeze.rst``.
+(with the sign-off run), ``rtl-freeze.rst``, ``route-3.rst`` (the 1.5:1
+outline and the ECO stage, with its sign-off run). In route-3, overflow
+counts the edges over the derated capacity, each with free tracks.

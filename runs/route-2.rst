@@ -35,6 +35,10 @@ SLVT share                         15.8% (6,771 of 42,735)         32%
 utilization, cells and macros      57.2% of 31,478 um2             70%
 =================================  ==============================  ======
 
+The routed clock and loop figures above were timed without wires: the
+script extracted them but did not read the SPEF back (found and fixed in
+route-3, where the routed insertion is 313 ps with wires).
+
 The scan shift simulation of the final netlist (``make scan-shift-final``)
 passes on all 16 chains, and the nine memories are unchanged after it.
 

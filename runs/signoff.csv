@@ -1,17 +1,17 @@
 name,figure,value
 ifs,bench_cycles_per_pair,1141.6
 ifs,bench_lanes,4
-ifs,cell_area_um2,6403.51
-ifs,core_area_um2,26059.2
-ifs,die_area_um2,32271.4
+ifs,cell_area_um2,6364.61
+ifs,core_area_um2,26271.1
+ifs,die_area_um2,32277.1
 ifs,excepted_endpoints,613
 ifs,exceptions,20
-ifs,hold_slack_ns,0.011745
+ifs,hold_slack_ns,0.007841
 ifs,max_delays_ns,11
 ifs,pair_cycles_at_4_lanes,1141.6
 ifs,period_ns,1
-ifs,power_mw,76.0875
-ifs,setup_slack_ns,0.083624
+ifs,power_mw,76.0518
+ifs,setup_slack_ns,0.093808
 ifs,synth_cells,36806
 ifs,timed_endpoints,28281
-ifs,wire_length_um,323040
+ifs,wire_length_um,324484
