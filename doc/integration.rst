@@ -1,92 +1,162 @@
 ENTRESOL-IFS integration notes
 ==============================
 
-ENTRESOL-IFS is handed over as one hardened block, ``ifs``, of
-227.664 x 141.750 um. These notes give what the chip's top level needs to
-place, connect, time and verify it. Figures come from the routed run
-``route-2`` and its sign-off run ``signoff-1`` (``runs/route-2.rst``).
+ENTRESOL-IFS is handed over as one hardened block, ``ifs``. These notes give
+what the chip's top level needs to place, connect, time and verify it.
+Figures come from the routed run ``route-3`` and its sign-off run
+``signoff-2`` (``runs/route-3.rst``) unless another run is named; the
+release record ``runs/release-1.0.rst`` repeats them for the released
+commit.
+
+Outline
+-------
+
+==================  ===========================================================
+item                value
+==================  ===========================================================
+die                 (0, 0) to (219.348, 147.150) um, 32,277 um2
+core                (1.080, 1.080) to (218.322, 146.070) um, 1.498:1
+macros              eight fakeram_256x128 in a row along the north edge, the
+                    fakeram7_128x64 curve table at the north-east corner
+routing             signals on M1 to M7; M8 and M9 carry VDD and VSS only
+==================  ===========================================================
+
+The top may route over the block on M8 and M9 away from the block's own
+straps, and on nothing below.
 
 Views
 -----
 
 ``make views`` writes them into ``build/views`` from the routed database.
-Each Liberty model and SPEF comes from a session with one corner loaded,
-so that no view carries another corner's delays, and from the functional
-SDC without its driving cells, so that the top's own drivers are not
-counted twice.
+Each corner is written in a session with only its own libraries loaded, so
+that no view carries another corner's delays, and each Liberty model reads
+the extracted wires back from its SPEF.
 
-=========================  ==================================================
-file                       contents
-=========================  ==================================================
-``ifs.gds``                merged layout, macros as the kit's abstracts
-``ifs.lef``                abstract: pins, obstructions, supply pins on M9
-``ifs.v``                  routed netlist without fill and tap cells
-``ifs.sdc``                constraints of mode ``func``
-``ifs_slow.lib``           timing model at SS, 0.63 V, 100 C
-``ifs_typical.lib``        timing model at TT
-``ifs_fast.lib``           timing model at FF
-``ifs_CORNER.spef``        extracted parasitics of each corner's session
-=========================  ==================================================
+===============================  ==============================================
+file                             contents
+===============================  ==============================================
+``ifs.gds``                      merged layout, macros as the kit's abstracts
+``ifs.lef``                      abstract: pins, obstructions, supply pins on M9
+``ifs.v``                        routed netlist without fill and tap cells
+``ifs_MODE_CORNER.sdc``          constraints of mode ``func`` or ``shift`` at
+                                 SS, TT or FF, self-contained
+``ifs_func.sdc``,                the SS files, the corner at which the block
+``ifs_shift.sdc``                is closed
+``ifs_MODE_CORNER.lib``          timing model of the mode at the corner
+``ifs_CORNER.spef``              extracted parasitics (one rule set serves all
+                                 three corners, so the files are the same)
+===============================  ==============================================
 
-The macros' timing views are typical only, so every path into or out of a
-macro is an estimate at SS and FF. The models leave out path exceptions
-with ``-through`` or ``-to``, so they may be tighter than the block.
+The view SDCs need no file, procedure or variable of ours. Port delays are
+plain numbers, counted from the mean clock arrival at the block's registers
+at that corner, and every exception keeps its written reason. A model is
+written per mode, because the case analysis decides which port checks it
+holds (the functional inputs in ``func``, ``scan_in`` in ``shift``). The
+models are written without the SDC's driving cells, so that the top does
+not count its own drivers twice. ``make views`` reads each view SDC in a
+session with no environment, with only the Liberty files, the netlist and
+the SPEF, and sets its slack against the block's own constraints: register
+paths agree exactly, and port paths read up to 21 ps better at SS, because
+the block's own constraints count inputs from the reference register's
+latest arrival rather than the mean.
 
-Pins and edges
---------------
+Two parts of the views rest on estimates. The macros' timing views are
+typical only, so every path into or out of a macro is derated by 10% either
+way at SS and FF but not characterized there. Macro power is the plan's
+figure (4 mW for each 256x128 macro, 2 mW for the table), so the power and
+IR figures below rest on it.
 
-=================================  ========  ==================================
-ports                              edge      clock and budget (specification)
-=================================  ========  ==================================
-``s_axis_*`` (stream)              west      ``clk``, 450 ps in and out
-``desc_*`` (descriptors)           west      ``clk``, 500 ps in and out
-``res_*`` (results)                east      ``clk``, 550 ps in and out
-``clk``                            south     at the southwest corner
-``ring_*``                          south     ``ring_clk``, 4 ns in and out
-``rst_n``, ``ring_rst_n``          south     asynchronous, synchronized inside
-``scan_*``                         south     shift mode only
-=================================  ========  ==================================
+Pins
+----
+
+All pins are on M4 (west and east edges) and M5 (south edge); positions are
+the centres along the edge, in um from the die's origin.
+
+=================================  ========  ===========  ===================================
+ports                              edge      along edge   clock and budget (of the period)
+=================================  ========  ===========  ===================================
+``s_axis_*`` (131, stream)         west      34.4 to 56.8  ``clk``, 450 ps in and out
+``desc_*`` (66, descriptors)       west      40.9 to 51.1  ``clk``, 500 ps in and out
+``res_*`` (66, results)            east      21.9 to 33.9  ``clk``, 550 ps in and out
+``clk``                            south     9.0          root of the block's tree
+``ring_*``, ``rst_n``,             south     109.8 to      ``ring_clk``, 4 ns in and out; the
+``ring_rst_n`` (103)                         206.3        resets asynchronous
+``scan_*`` (33)                    south     12.1 to      shift mode only, 4 ns
+                                             212.8
+=================================  ========  ===========  ===================================
 
 Every port is registered inside the block, and every ready comes from a
-register. Port delays count from the mean clock arrival at the registers,
-as the constraints do, so the top's budget at each port is its share of the
-period measured from that arrival.
+register. The budget is the share of the period that the block takes,
+counted from the block's mean clock arrival: an input arriving later than
+its budget after that arrival, or an output needed earlier than the rest of
+the period, misses. At SS the view SDC gives, for example, the stream
+inputs ``-max 709.9 / -min 259.9`` ps and ``s_axis_tready`` ``-max 190.1 /
+-min -259.9`` ps on ``clk``. The port registers lie within 6.1 ps of the
+mean at SS (sign-off's port skew, limit 50 ps).
 
 Clocks
 ------
 
-- ``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) are asynchronous. Only the
-  ring node's handshake crosses between them.
-- The block's tree on ``clk`` has a mean arrival of 270 ps at SS, 203 ps at
-  TT and 166 ps at FF at the registers (sign-off's figures). The top
-  balances its own registers on the port paths against these.
-- Skew inside the block is 31 ps, and the registers on port paths lie
-  within 13 ps of the mean.
+``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) are asynchronous. Only the ring
+node's handshake crosses between them, inside the block.
+
+Arrival of ``clk`` at the block's registers and macro clock pins, with
+extracted wires and the late derate (``make clock-check``, route-3):
+
+======  ==========  ==========  ==========  =========================
+corner  earliest    mean        latest      mean used by the view SDC
+======  ==========  ==========  ==========  =========================
+SS      271.1 ps    281.2 ps    313.0 ps    259.9 ps
+FF      160.7 ps    171.7 ps    184.6 ps    159.5 ps
+======  ==========  ==========  ==========  =========================
+
+The view SDC's mean is taken as the constraints take it, from the middle of
+the early and late arrival at every ``clk`` register, macros left out; the
+table's columns are the late arrival, macros included. The latest pins are
+the curve table's and the reference macros'. ``ring_clk`` arrives at 56.5
+ps at SS and 33.9 ps at FF (mean). The top balances its registers on the
+port paths against these arrivals.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and synchronized
-inside the block. The interface description gives the ready windows around
-each. The descriptor source and the stream source must be reset together
-with ``rst_n``, so that after a core reset both restart at the first beat
-of a new block.
+inside the block, each in its own domain, and either domain can be reset
+alone while the other keeps running (specification, Reset of each domain).
+Counting edges of the domain's own clock from the first that samples the
+port at its new level, every ready and valid of that domain is low after
+edge 5 of the assertion, and the readies are high again after edge 5 of the
+release, so the first transfer can be accepted at edge 6 (specification,
+Resets). While the core is held in reset, the ring node answers every
+request for the unit with status 2.
+
+The descriptor source and the stream source must be reset together with
+``rst_n``, so that after a core reset both restart at the first beat of a
+new block (interface, Resets at the ports).
 
 Power
 -----
 
-VDD and VSS are reached on M9 straps across the whole block (31 and 32
-shapes, 1.2 um wide, 7.2 um apart). Signals use M1 to M7 only, so the top
-may route over the block on M8 and M9. The static drop inside the block was
-0.84% at TT with every M9 shape fed (signoff-1); the top's drop adds to it.
-Power on the sustained workload was 76.1 mW at TT, of which 59.8 mW is the
-plan's figure for the nine macros.
+VDD and VSS reach the block on its M9 straps (1.2 um wide at a pitch of 7.2
+um, 31 VDD and 32 VSS shapes). The static drop inside the block, with every
+M9 shape fed, is 0.82% on VDD and 0.87% on VSS at TT on the sustained
+workload (signoff-2), worst at the curve table. That uses less than half of
+the 2% budget per rail, and the top's own drop adds to it. Power on the
+workload is 76.1 mW at TT, of which 59.8 mW is the plan's figure for the
+nine macros.
 
 Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en``
-is high: fifteen on ``clk`` of 422 to 423 flops, and one of 112 flops on
-``ring_clk``. The scan flops have only an inverted output, so some chains
-invert from input to output. Shift runs at 100 MHz, and the memories are
-not written during shift.
+is high: chains 0 to 14 on ``clk`` with 422 or 423 flops each, and chain 15
+on ``ring_clk`` with 112 flops. The scan flops have only an inverted output,
+so some chains invert from input to output. No chain mixes clocks, and none
+ends on a synchronizer's first stage.
+
+In mode ``shift`` the top holds ``scan_en`` at 1 and runs both clocks at 10
+ns. The functional inputs (stream, descriptors, ``res_ready``, ring inputs)
+are held at 0, the functional outputs are bounded by 10 ns, and the scan
+ports have 4 ns budgets from the mean arrival of their chain's clock. The
+memories are not written during shift (``make scan-shift-final`` checks
+them unchanged after the shift of all 16 chains of the routed netlist).
