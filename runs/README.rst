@@ -14,6 +14,7 @@ trial-lanes8 (LANES = 8)      9dcfbe2  placement  +33.4     0         +5.0      
 route-1 (stock tree)          62c8256  sign-off   +86.1     0         -14.7     not read   224    41,999   6,312
 route-2, signoff-1            4fb1f51  sign-off   +83.6     0         +11.7     0          0      42,735   6,404
 route-3, signoff-2            1a2bd42  sign-off   +93.8     0         +7.8      4, free    0      42,241   6,365
+release-1.0                   d898475  sign-off   +93.8     0         +7.8      4, free    0      42,241   6,365
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
 From route-1 on, WNS and hold are sign-off's (extracted, propagated
@@ -25,5 +26,6 @@ changed, and it is not the design. Records: ``trial-placement.rst``,
 ``route-1.rst`` (made on the working tree of that commit), ``clock-tree.rst``
 (tap count of the designed tree, measured after the tree), ``route-2.rst``
 (with the sign-off run), ``rtl-freeze.rst``, ``route-3.rst`` (the 1.5:1
-outline and the ECO stage, with its sign-off run). In route-3, overflow
+outline and the ECO stage, with its sign-off run), ``release-1.0.rst``
+(the release runs from a clean checkout, with the DRC draws). In route-3, overflow
 counts the edges over the derated capacity, each with free tracks.
