@@ -138,7 +138,7 @@ Power
 -----
 
 VDD and VSS reach the block on its M9 straps (1.2 um wide at a pitch of 7.2
-um, 31 VDD and 32 VSS shapes). The static drop inside the block, with every
+um, 30 shapes for each rail). The static drop inside the block, with every
 M9 shape fed, is 0.82% on VDD and 0.87% on VSS at TT on the sustained
 workload (signoff-2), worst at the curve table. That uses less than half of
 the 2% budget per rail, and the top's own drop adds to it. Power on the
