@@ -63,6 +63,13 @@ $(SIM_TOOL) sim -f $(1)/files.f --top ifs_tb --seed 1 --timescale 1ns/1ps -D IFS
   >$(1)/sim.log 2>&1
 endef
 
+# $(1) work folder holding files.f, $(2) test, $(3) vector folder: one run of the main testbench as
+# sign-off runs it, without the activity checks
+define bench_sim
+$(SIM_TOOL) sim -f $(1)/files.f --top ifs_tb --seed 1 --timescale 1ns/1ps +test=$(2) +cases=$(3) \
+  >$(1)/sim.log 2>&1
+endef
+
 # $(1) work folder: the four-state reset check of the RTL
 define reset_x_sim
 mkdir -p $(1)
