@@ -426,3 +426,57 @@ ci: function model-test reset-x activity activity-fail ci-place scan-shift route
 .PHONY: route-checks
 route-checks: final
 	$(MAKE) --no-print-directory own-checks own-checks-fail views views-check-fail
+
+# RELEASE 1.1 SOURCES
+# The ECO's RTL, model, vector and testbench changes are patches in eco/ against release 1.0, applied to a
+# copy under build/ so that the released sources keep rebuilding release 1.0. The copy's design.json names
+# the copy's files, and its bench runs read the copy's vectors.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE = design.json rtl/files.f $(RTL_FILES) $(wildcard tb/*.sv tb/cells/*.sv tb/models/*.sv model/*.py) \
+  $(wildcard tests/cases/*/* tests/cases/README.rst)
+
+.PHONY: eco-src eco-bench
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(call digest,eco_src,$(ECO_BASE) $(ECO_PATCHES))
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_SRC) -i $(CURDIR)/$$patch || exit 1; done
+	sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f
+	python3 -c "import json,sys; d=json.load(open('design.json')); s=sys.argv[1]; \
+	  d['files']=[s+'/'+f for f in d['files']]; b=d['bench']; b['files']=[s+'/'+f for f in b['files']]; \
+	  b['data']=[s+'/'+f for f in b['data']]; b['plusargs']=[p+' +cases='+s+'/tests/cases' for p in b['plusargs']]; \
+	  d['model']=s+'/'+d['model']; json.dump(d,open(sys.argv[1]+'/design.json','w'),indent=2)" $(ECO_SRC)
+
+eco-bench: $(ECO_SRC)/design.json
+	signoff run signoff/ifs_eco1.toml --only lock,design,bench --out build/signoff/eco1-function
+
+# RELEASE 1.1 BENCH ON RELEASE 1.0 RTL
+# The patched testbench, model and vectors with the base RTL. The tlast and stream runs must fail on the
+# errored results alone, each of which fails the field check once and the masked compare once.
+ECO_UNPATCHED := build/eco/unpatched
+ECO_FAIL_RUNS := tlast stream
+ECO_UNPATCHED_FILES = $(addprefix $(ECO_UNPATCHED)/,$(RTL_FILES) tb/cells/ICGx1_ASAP7_75t_L.sv \
+  tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv tb/ifs_tb.sv)
+
+.PHONY: eco-bench-fail
+eco-bench-fail: $(addprefix eco-bench-fail-,$(ECO_FAIL_RUNS))
+
+$(ECO_UNPATCHED)/files.f: $(ECO_SRC)/design.json
+	rm -rf $(ECO_UNPATCHED) && mkdir -p $(ECO_UNPATCHED)
+	cp -r $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_UNPATCHED)/ && cp -r rtl $(ECO_UNPATCHED)/
+	printf '%s\n' $(ECO_UNPATCHED_FILES) >$@
+
+eco-bench-fail-%: $(ECO_UNPATCHED)/files.f
+	rm -rf $(ECO_UNPATCHED)/run/$* && mkdir -p $(ECO_UNPATCHED)/run/$*
+	cp $(ECO_UNPATCHED)/files.f $(ECO_UNPATCHED)/run/$*/
+	$(call bench_sim,$(ECO_UNPATCHED)/run/$*,$*,$(ECO_UNPATCHED)/tests/cases) || true
+	grep -q '^BENCH FAIL' $(ECO_UNPATCHED)/run/$*/sim.log
+	grep -m3 'expected pair 0 and cost all ones$$' $(ECO_UNPATCHED)/run/$*/sim.log
+	log=$(ECO_UNPATCHED)/run/$*/sim.log; \
+	  errored=$$(sed -n 's/^$*: \([0-9]*\) errored results checked$$/\1/p' $$log); \
+	  fields=$$(grep -c 'expected pair 0 and cost all ones$$' $$log); \
+	  errors=$$(grep -c '^ERROR' $$log); \
+	  echo "$*: $$errored errored results, $$fields field mismatches, $$errors errors"; \
+	  test -n "$$errored" && test "$$errored" -gt 0 && test "$$fields" -eq "$$errored" && test "$$errors" -eq $$((2 * fields))

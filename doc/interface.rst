@@ -61,12 +61,18 @@ Result
 bits     field        meaning
 =======  ===========  =====================================================
 15:0     id           the descriptor's block id
-19:16    pair         chosen pair index 3*v + h (0 to 8)
+19:16    pair         chosen pair index 3*v + h (0 to 8); 0 when err is set
 20       err          the frame's tlast came early or late
-63:21    cost         best cost, saturated to 2^43 - 1
+63:21    cost         best cost, saturated to 2^43 - 1; 2^43 - 1 when err
+                      is set
 =======  ===========  =====================================================
 
 Results leave in descriptor order, one for each descriptor.
+
+A result with ``err`` set carries pair 0 and every cost bit set from release
+1.1 on, so that no errored block wins a comparison of costs. Release 1.0 left
+both fields unspecified for such a result (they came from whatever the buffers
+held), and only its id and ``err`` could be relied on.
 
 Ring messages
 -------------

@@ -141,8 +141,15 @@ never have been chosen, so abandonment changes the cycle count and never the
 result. The reference model computes every pair in full.
 
 The result carries the block id, the chosen pair index, the error flag and
-the best cost saturated to 43 bits (2^43 - 1). When the block has the error
-flag, its pair and cost fields are not specified: they come from whatever the
+the best cost saturated to 43 bits (2^43 - 1).
+
+From release 1.1, a block with the error flag reports pair 0 and cost
+2^43 - 1 (every cost bit set), so that the mode decision, which compares
+costs across candidate modes, never picks an errored block. Its id and error
+flag are as for any other block. The block is still searched, so the cycle
+count and the order of results do not change, and every result without the
+error flag is the same bit for bit as in release 1.0. Release 1.0 left the
+pair and cost of an errored block unspecified: they came from whatever the
 buffers held.
 
 Stream framing and errors
