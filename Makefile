@@ -130,6 +130,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 # the one-cycle loops at SS and FF, and the Vt share and utilization of the routed DEF. Each check writes
 # its report and fails the target when a limit is missed.
 CHECK_DIR := $(BUILD)/checks
+# The routed checks and the views read the layout in LAYOUT: release 1.0's unless a target names another.
+LAYOUT := $(RESULTS)
 CHECK_RUN = IFS_SDC=constraints/func.sdc IFS_ROOT=$(CURDIR) IFS_PLATFORM=$(ASAP7) PLATFORM_DIR=$(ASAP7) $(PNR_RUN)
 CLOCK_LIMITS := IFS_INSERTION_MAX=350 IFS_SKEW_MAX=80 IFS_TAP_SPREAD_MAX=20
 
@@ -144,14 +146,14 @@ $(CHECK_DIR)/clock_cts.txt: $(RESULTS)/4_cts.odb flow/report_clock.tcl flow/set_
 	  flow/report_clock.tcl >$@.log 2>&1 || (cat $@.tmp; tail -5 $@.log; exit 1)
 	mv $@.tmp $@ && cat $@
 
-$(CHECK_DIR)/clock_final.txt: $(RESULTS)/6_final.odb flow/report_clock.tcl constraints/func.sdc
+$(CHECK_DIR)/clock_final.txt: $(LAYOUT)/6_final.odb flow/report_clock.tcl constraints/func.sdc
 	mkdir -p $(CHECK_DIR)
 	IFS_IN=$< IFS_OUT=$@.tmp IFS_ROUTED=1 IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" $(CLOCK_LIMITS) $(CHECK_RUN) \
 	  flow/report_clock.tcl >$@.log 2>&1 || (cat $@.tmp; tail -5 $@.log; exit 1)
 	mv $@.tmp $@ && cat $@
 
 # The same at the fast corner, for the arrivals that the integration notes give.
-$(CHECK_DIR)/clock_final_fast.txt: $(RESULTS)/6_final.odb flow/report_clock.tcl constraints/func.sdc
+$(CHECK_DIR)/clock_final_fast.txt: $(LAYOUT)/6_final.odb flow/report_clock.tcl constraints/func.sdc
 	mkdir -p $(CHECK_DIR)
 	IFS_IN=$< IFS_OUT=$@.tmp IFS_ROUTED=1 IFS_CORNER=fast IFS_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" $(CLOCK_LIMITS) \
 	  $(CHECK_RUN) flow/report_clock.tcl >$@.log 2>&1 || (cat $@.tmp; tail -5 $@.log; exit 1)
@@ -161,13 +163,13 @@ loops-check: $(CHECK_DIR)/loops_slow.txt $(CHECK_DIR)/loops_fast.txt
 
 $(CHECK_DIR)/loops_slow.txt: IFS_LOOP_LIBS = $(PNR_LIBS) $(MACRO_LIBS)
 $(CHECK_DIR)/loops_fast.txt: IFS_LOOP_LIBS = $(FAST_LIBS) $(MACRO_LIBS)
-$(CHECK_DIR)/loops_%.txt: $(RESULTS)/6_final.odb flow/report_loops.tcl flow/loop_slack.tcl constraints/func.sdc
+$(CHECK_DIR)/loops_%.txt: $(LAYOUT)/6_final.odb flow/report_loops.tcl flow/loop_slack.tcl constraints/func.sdc
 	mkdir -p $(CHECK_DIR)
 	IFS_IN=$< IFS_OUT=$@.tmp IFS_CORNER=$* IFS_LIBS="$(IFS_LOOP_LIBS)" $(CHECK_RUN) flow/report_loops.tcl >$@.log 2>&1 || \
 	  (cat $@.tmp; tail -5 $@.log; exit 1)
 	mv $@.tmp $@ && cat $@
 
-final-check: $(RESULTS)/6_final.def scripts/check_final.py
+final-check: $(LAYOUT)/6_final.def scripts/check_final.py
 	python3 scripts/check_final.py --def $< --lef $(PNR_LEFS) --floorplan $(FLOORPLAN_DIR)/floorplan.json | \
 	  tee $(CHECK_DIR)/final.txt; test $${PIPESTATUS[0]} -eq 0
 
@@ -223,25 +225,25 @@ views: $(VIEWS)/ifs.gds $(VIEWS)/ifs.lef $(VIEWS)/ifs.v $(foreach corner,$(VIEW_
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/ifs_$(mode).sdc) \
   $(foreach pair,$(VIEW_PAIRS),$(VIEWS)/ifs_$(pair).sdc $(VIEWS)/ifs_$(pair).lib) views-check
 
-$(VIEWS)/ifs.gds: $(RESULTS)/6_final.gds
+$(VIEWS)/ifs.gds: $(LAYOUT)/6_final.gds
 	mkdir -p $(VIEWS) && cp $< $@
 
-$(VIEWS)/ifs.v: $(RESULTS)/6_final.odb flow/write_verilog.tcl
+$(VIEWS)/ifs.v: $(LAYOUT)/6_final.odb flow/write_verilog.tcl
 	mkdir -p $(VIEWS)
 	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/write_verilog.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
 
-$(VIEWS)/ifs.lef: $(RESULTS)/6_final.odb flow/write_views.tcl
+$(VIEWS)/ifs.lef: $(LAYOUT)/6_final.odb flow/write_views.tcl
 	mkdir -p $(VIEWS)
 	IFS_IN=$< IFS_LEF=$@ $(PNR_RUN) flow/write_views.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
 
-$(VIEWS)/ifs_%.spef: $(RESULTS)/6_final.odb flow/write_views.tcl
+$(VIEWS)/ifs_%.spef: $(LAYOUT)/6_final.odb flow/write_views.tcl
 	mkdir -p $(VIEWS)
 	IFS_IN=$< IFS_SPEF=$@ IFS_PLATFORM=$(ASAP7) $(PNR_RUN) flow/write_views.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
 
 # The port delays count from the mean clock arrival at the registers, which differs by corner, so each
 # corner has its own SDC. The names without a corner hold the slow corner's, at which the block is closed.
 define view_sdc
-$(VIEWS)/ifs_$(1)_%.sdc: $(RESULTS)/6_final.odb $(VIEWS)/ifs_%.spef constraints/$(1).sdc flow/write_view_sdc.tcl
+$(VIEWS)/ifs_$(1)_%.sdc: $(LAYOUT)/6_final.odb $(VIEWS)/ifs_%.spef constraints/$(1).sdc flow/write_view_sdc.tcl
 	IFS_IN=$$< IFS_MODE_SDC=constraints/$(1).sdc IFS_PARASITICS=$(VIEWS)/ifs_$$*.spef IFS_CORNER=$$* \
 	  IFS_LIBS="$$(CORNER_LIBS_$$*)" IFS_OUT=$$@ $$(PNR_RUN) flow/write_view_sdc.tcl >$$@.log 2>&1 || (tail $$@.log; exit 1)
 	grep '^MEAN' $$@.log
@@ -253,7 +255,7 @@ $(foreach mode,$(VIEW_MODES),$(VIEWS)/ifs_$(mode).sdc): $(VIEWS)/ifs_%.sdc: $(VI
 
 # The case analysis of each mode decides which port checks the model holds (functional inputs or scan
 # inputs), so each mode has its own model.
-$(foreach pair,$(VIEW_PAIRS),$(VIEWS)/ifs_$(pair).lib): $(VIEWS)/ifs_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/ifs_%.sdc \
+$(foreach pair,$(VIEW_PAIRS),$(VIEWS)/ifs_$(pair).lib): $(VIEWS)/ifs_%.lib: $(LAYOUT)/6_final.odb $(VIEWS)/ifs_%.sdc \
   flow/write_views.tcl
 	grep -v set_driving_cell $(VIEWS)/ifs_$*.sdc >$(VIEWS)/ifs_$*.model.sdc
 	IFS_IN=$< IFS_LIB=$@ IFS_LIB_NAME=ifs_$* IFS_SDC=$(VIEWS)/ifs_$*.model.sdc \
@@ -275,10 +277,10 @@ printf '%s\n' "set view_liberty {$(CORNER_LIBS_$(2))}" "set view_netlist $(abspa
   >$(4).tcl
 endef
 
-$(VIEW_CHECK)/%.txt: $(VIEWS)/ifs_%.sdc $(VIEWS)/ifs.v $(RESULTS)/6_final.odb flow/check_view_sdc.tcl \
+$(VIEW_CHECK)/%.txt: $(VIEWS)/ifs_%.sdc $(VIEWS)/ifs.v $(LAYOUT)/6_final.odb flow/check_view_sdc.tcl \
   flow/report_mode_slack.tcl scripts/compare_slack.py
 	mkdir -p $(VIEW_CHECK)
-	IFS_IN=$(RESULTS)/6_final.odb IFS_SDC=constraints/$(call view_mode,$*).sdc IFS_MODE=$(call view_mode,$*) \
+	IFS_IN=$(LAYOUT)/6_final.odb IFS_SDC=constraints/$(call view_mode,$*).sdc IFS_MODE=$(call view_mode,$*) \
 	  IFS_CORNER=$(call view_corner,$*) IFS_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" \
 	  IFS_PARASITICS=$(VIEWS)/ifs_$(call view_corner,$*).spef IFS_OUT=$(VIEW_CHECK)/$*.flow.txt \
 	  $(PNR_RUN) flow/report_mode_slack.tcl >$(VIEW_CHECK)/$*.flow.log 2>&1 || (tail $(VIEW_CHECK)/$*.flow.log; exit 1)
@@ -301,13 +303,18 @@ views-check-fail: $(VIEWS)/ifs.v $(VIEWS)/ifs_slow.spef $(VIEWS)/ifs_func_fast.s
 	grep '^FAIL: .*differs' $(VIEW_CHECK)/bad/corner.txt
 
 # SIGN-OFF
-# From a clean checkout: every stage to the GDS, the own checks, the scan shift of the final netlist, the
-# hand-off views and the full sign-off run. Checks that fail are reported and the rest still run; the
-# target fails at the end if any did.
+# From a clean checkout: release 1.0 to its GDS with the own checks, the scan shift of the final netlist,
+# the hand-off views and the full sign-off run; then the ECO of release 1.1 on that layout, with the same
+# checks on its layout, its views, the equivalence of its netlist with the patched RTL and its own sign-off
+# run. Checks that fail are reported and the rest still run; the target fails at the end if any did.
+RELEASE_TARGETS := own-checks own-checks-fail scan-shift-final views views-check-fail signoff-run
+ECO_TARGETS := eco-bench-fail eco-final eco-checks eco-checks-fail eco-own-checks eco-scan-shift eco-equivalence \
+  eco-views eco-signoff-run
+
 .PHONY: signoff signoff-run scan-shift-final
 signoff: final
 	@failed=""; \
-	for target in own-checks own-checks-fail scan-shift-final views views-check-fail signoff-run; do \
+	for target in $(RELEASE_TARGETS) $(ECO_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -420,12 +427,18 @@ activity-fail-%:
 
 # The landing check: function and coverage, model, reset states, the activity checks, the flow through
 # global placement with its checks, the scan shift, and the flow on to the GDS with the own checks of the
-# tree and the routed design and the hand-off views with their check.
-ci: function model-test reset-x activity activity-fail ci-place scan-shift route-checks
+# tree and the routed design and the hand-off views with their check; then release 1.1's bench on its
+# patched RTL and on release 1.0's, and its ECO with the checks of its layout.
+ci: function model-test reset-x activity activity-fail ci-place scan-shift route-checks eco-bench eco-bench-fail \
+  eco-route
 
-.PHONY: route-checks
+.PHONY: route-checks eco-route
 route-checks: final
 	$(MAKE) --no-print-directory own-checks own-checks-fail views views-check-fail
+
+# The ECO of release 1.1 on the routed layout, with its configuration's checks and its own routed checks.
+eco-route: final
+	$(MAKE) --no-print-directory eco-final eco-checks eco-checks-fail eco-own-checks
 
 # RELEASE 1.1 SOURCES
 # The ECO's RTL, model, vector and testbench changes are patches in eco/ against release 1.0, applied to a
@@ -480,3 +493,103 @@ eco-bench-fail-%: $(ECO_UNPATCHED)/files.f
 	  errors=$$(grep -c '^ERROR' $$log); \
 	  echo "$*: $$errored errored results, $$fields field mismatches, $$errors errors"; \
 	  test -n "$$errored" && test "$$errored" -gt 0 && test "$$fields" -eq "$$errored" && test "$$errors" -eq $$((2 * fields))
+
+# RELEASE 1.1 SYNTHESIS
+# The patched copy through the same synthesis script and settings as release 1.0.
+ECO_BUILD := build/eco
+ECO_SYNTH := $(ECO_BUILD)/synth
+
+$(ECO_SYNTH)/ifs.v: $(call digest,eco_synth,$(RTL_FILES) eco/rtl.patch $(FLOW_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk) \
+  | $(ECO_SRC)/design.json
+	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
+	$(call synthesize,$(ECO_SRC)/rtl/files.f,$(FLOW_SDC),$(ECO_SYNTH))
+	python3 scripts/cell_count.py $@ --lef $(SYNTH_LEFS) | tee $(ECO_SYNTH)/count.txt
+
+# RELEASE 1.1 LAYOUT
+# The ECO starts from the released routed database. The patched synthesis's cones that the database lacks
+# are found by function (scripts/eco_cones.py) and inserted by flow/eco1.tcl; the release's ECO stage then
+# repairs what the extracted wires show, and the stock fill and final stages finish the layout in a flow
+# folder of its own.
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_RESULTS := $(CURDIR)/$(ECO_FLOW)/results/asap7/$(TOP)/base
+ECO_REPORTS := $(CURDIR)/$(ECO_FLOW)/reports/asap7/$(TOP)/base
+ECO_LOGS := $(CURDIR)/$(ECO_FLOW)/logs/asap7/$(TOP)/base
+ORFS_ECO = $(subst WORK_HOME=$(ORFS_WORK),WORK_HOME=$(CURDIR)/$(ECO_FLOW),$(ORFS))
+ECO_RUN = IFS_ROOT=$(CURDIR) IFS_PLATFORM=$(ASAP7) PLATFORM_DIR=$(ASAP7) IFS_SDC=$(FLOW_SDC) \
+  IFS_SLOW_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" IFS_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" IFS_DONT_USE="$(PNR_DONT_USE)" \
+  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7
+
+.PHONY: eco-final
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_BUILD)/base/6_final.v: $(RESULTS)/6_final.odb flow/write_verilog.tcl
+	mkdir -p $(dir $@)
+	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/write_verilog.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+$(ECO_BUILD)/cones/edits.txt: $(ECO_SYNTH)/ifs.v $(ECO_BUILD)/base/6_final.v scripts/eco_cones.py
+	mkdir -p $(dir $@)
+	python3 scripts/eco_cones.py --new $(ECO_SYNTH)/ifs.v --base $(ECO_BUILD)/base/6_final.v --lef $(PNR_LEFS) \
+	  --liberty $(PNR_LIBS) --ignore-ports scan_out --prefix eco1 --edits $@.tmp --report $(dir $@)report.txt
+	mv $@.tmp $@
+
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/6_final.odb $(ECO_BUILD)/cones/edits.txt \
+  $(call digest,eco1,flow/eco1.tcl flow/eco.tcl flow/grt_pre.tcl flow/set_rc.tcl $(FLOW_INPUTS))
+	rm -rf $(ECO_FLOW) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
+	IFS_START=$(RESULTS)/6_final.odb IFS_EDITS=$(ECO_BUILD)/cones/edits.txt IFS_OUT=$(ECO_RESULTS)/5_2_route.odb \
+	  IFS_REPORTS=$(ECO_REPORTS) $(ECO_RUN) $(PNR_RUN) flow/eco1.tcl >$(ECO_LOGS)/5_1_eco1.log 2>&1 || \
+	  (tail -30 $(ECO_LOGS)/5_1_eco1.log; exit 1)
+	sed -n '/^figure/,/^Routing/p' $(ECO_REPORTS)/eco1.txt
+	IFS_RESULTS=$(ECO_RESULTS) IFS_REPORTS=$(ECO_REPORTS) $(ECO_RUN) $(PNR_RUN) flow/eco.tcl \
+	  >$(ECO_LOGS)/5_2_eco.log 2>&1 || (tail -30 $(ECO_LOGS)/5_2_eco.log; exit 1)
+	sed -n '/^figure/,/^$$/p' $(ECO_REPORTS)/5_2_eco.txt
+	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb
+	$(ORFS_ECO) do-finish
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ORFS_ECO) do-gds
+
+$(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb flow/write_verilog.tcl
+	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/write_verilog.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.def
+	test -f $@
+
+# RELEASE 1.1 CHECKS
+# The configuration's frozen exceptions and goals against the cones and the ECO's record, and the check seen
+# to fail on a copy that leaves one removed cell out; the own routed checks, the scan shift, the equivalence
+# of the ECO's netlist with the patched RTL and the hand-off views, all on the ECO's layout.
+ECO_CHECK = python3 scripts/check_eco.py --cones $(ECO_BUILD)/cones/report.txt --record $(ECO_REPORTS)/eco1.txt
+
+.PHONY: eco-checks eco-checks-fail eco-own-checks eco-scan-shift eco-equivalence eco-equivalence-run eco-views \
+  eco-signoff-run
+eco-checks: $(ECO_RESULTS)/5_route.odb scripts/check_eco.py
+	$(ECO_CHECK) --config signoff/ifs_eco1.toml
+
+eco-checks-fail: $(ECO_RESULTS)/5_route.odb scripts/check_eco.py
+	mkdir -p $(ECO_BUILD)/bad
+	first=$$(awk '/^cells removed/{getline; print $$1; exit}' $(ECO_REPORTS)/eco1.txt); \
+	  sed "s/\"$$first\", //; s/, \"$$first\"//" signoff/ifs_eco1.toml >$(ECO_BUILD)/bad/except.toml
+	! $(ECO_CHECK) --config $(ECO_BUILD)/bad/except.toml >$(ECO_BUILD)/bad/except.txt
+	grep '^FAIL: except differs' $(ECO_BUILD)/bad/except.txt
+
+eco-own-checks: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory LAYOUT=$(ECO_RESULTS) CHECK_DIR=$(ECO_BUILD)/checks \
+	  $(ECO_BUILD)/checks/clock_final.txt $(ECO_BUILD)/checks/clock_final_fast.txt loops-check final-check
+
+eco-scan-shift: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(ECO_BUILD)/scan_final SCAN_ODB=$(ECO_RESULTS)/6_final.odb
+
+eco-equivalence: $(ECO_RESULTS)/6_final.v $(ECO_SYNTH)/ifs.v
+	$(MAKE) --no-print-directory RTL_LIST=$(ECO_SRC)/rtl/files.f SYNTH_DIR=$(ECO_SYNTH) eco-equivalence-run
+
+eco-equivalence-run:
+	$(call equivalence,$(ECO_RESULTS)/6_final.v,$(realpath $(ECO_BUILD))/equivalence)
+
+eco-views: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory LAYOUT=$(ECO_RESULTS) VIEWS=$(ECO_BUILD)/views VIEW_CHECK=$(ECO_BUILD)/view-check views
+
+eco-signoff-run: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
+	signoff run signoff/ifs_eco1.toml --out build/signoff/ifs_eco1
