@@ -245,29 +245,42 @@ def exclusive_cone(netlist, ends):
 # CONE COPY
 
 class Cones:
-    def __init__(self, new, new_signatures, base, base_signatures, prefix):
+    """The new cones, cut at every net whose function the database already has. Where several database nets
+    carry that function (a source and its buffered copies), the one that the dead gates read most takes the
+    new loads, so that the new cells take over the old cells' places in the fanout."""
+
+    def __init__(self, new, new_signatures, base, base_signatures, dead, prefix):
         self.new = new
         self.new_signatures = new_signatures
         self.base = base
         self.prefix = prefix
-        self.available = {}      # signature -> database net, its source net preferred
-        for net in base.driver:
+        self.available = {}      # signature -> [database nets]
+        for net in sorted(set(base.driver) | base.inputs):
             signature = base_signatures.of(net)
-            if not telling(signature):
-                continue
-            name, _ = base.driver[net]
-            buffered = BUFFERS.match(base_name(base.cells[name][0])) is not None
-            if signature not in self.available or (not buffered and self.available[signature][1]):
-                self.available[signature] = (net, buffered)
-        for net in base.inputs:
-            self.available.setdefault(base_signatures.of(net), (net, False))
+            if telling(signature) or net in base.inputs:
+                self.available.setdefault(signature, []).append(net)
+        self.freed = Counter()   # database net -> pins of dead gates on it
+        for name in dead:
+            master, pins = base.cells[name]
+            for pin, net in pins.items():
+                if net and base.directions[master].get(pin) == "INPUT":
+                    self.freed[net] += 1
         self.copied = {}         # new instance -> (name, master, {pin: reference})
         self.reused = set()
+
+    def choose(self, nets):
+        def rank(net):
+            driver = self.base.driver.get(net)
+            buffered = driver is not None and BUFFERS.match(base_name(self.base.cells[driver[0]][0])) is not None
+            return (self.freed[net], not buffered, -len(self.base.loads.get(net, [])))
+        chosen = max(nets, key=rank)
+        self.freed[chosen] -= 1
+        return chosen
 
     def reference(self, net):
         signature = self.new_signatures.of(net)
         if telling(signature) and signature in self.available:
-            existing = self.available[signature][0]
+            existing = self.choose(self.available[signature])
             self.reused.add(existing)
             return "db:" + self.base.odb_name(existing)
         if net.startswith("1'b"):
@@ -321,7 +334,8 @@ def main():
     changed = sorted(key for key, net in new_ends.items()
                      if new_signatures.of(net) != base_signatures.of(base_ends[key]))
 
-    cones = Cones(new, new_signatures, base, base_signatures, args.prefix)
+    dead = exclusive_cone(base, {key: base_ends[key] for key in changed})
+    cones = Cones(new, new_signatures, base, base_signatures, dead, args.prefix)
     connections = [(key, cones.reference(new_ends[key])) for key in changed]
     for key, reference in connections:
         if key[0] == "port" and reference.startswith("new:"):
@@ -335,7 +349,6 @@ def main():
         for (instance, pin), reference in connections:
             edits.write(f"connect {base.odb_name(instance) if instance in base.escaped else instance} {pin} {reference}\n")
 
-    dead = exclusive_cone(base, {key: base_ends[key] for key in changed})
     nets = {reference for _, _, pins in cones.copied.values() for reference in pins.values()}
     nets |= {"db:" + base_ends[key] for key in changed}
     masters = Counter(base_name(master) for _, master, _ in cones.copied.values())
