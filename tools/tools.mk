@@ -17,14 +17,15 @@ PNR_RUN = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 # EQUIVALENCE
 EQUIV_TOOL := eqcheck
 
-# $(1) netlist, $(2) work folder (no symbolic link on its path); the reference drops the scan outputs and
-# the netlist's copy loses them too, and scan_en is held low.
+# $(1) netlist, $(2) work folder (no symbolic link on its path), $(3) RTL files, $(4) synthesis folder whose
+# stages guide the proof; the reference drops the scan outputs and the netlist's copy loses them too, and
+# scan_en is held low.
 define equivalence
 rm -rf $(2) && mkdir -p $(2)/in
 $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
-  --findings $(2)/in/ref.found -o $(2)/in/ref.v $(RTL_FILES) >$(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
+  --findings $(2)/in/ref.found -o $(2)/in/ref.v $(3) >$(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
 python3 scripts/drop_port.py --port scan_out $(1) $(2)/in/net.v
-cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+cp -r $(4)/stages $(2)/in/stages
 printf '%s\n' \
   "input_paths:" \
   "  - ['in/ref.v', 'in/ref.v.boxes']" \
