@@ -125,6 +125,9 @@ $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(ORFS) do-gds
 
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.def
+	test -f $@
+
 # OWN CHECKS ON THE TREE AND THE ROUTED DESIGN
 # Clock insertion and skew right after the tree (estimated wires) and on the routed design (extracted),
 # the one-cycle loops at SS and FF, and the Vt share and utilization of the routed DEF. Each check writes
@@ -350,7 +353,7 @@ ci-place: $(BUILD)/gp.def
 
 # The netlist of the last placed step, against the RTL.
 equivalence: $(BUILD)/gp.v
-	$(call equivalence,$(realpath $(BUILD))/gp.v,$(realpath $(BUILD))/equivalence)
+	$(call equivalence,$(realpath $(BUILD))/gp.v,$(realpath $(BUILD))/equivalence,$(RTL_FILES),$(SYNTH_DIR))
 
 $(BUILD)/gp.v: $(RESULTS)/3_3_place_gp.odb flow/write_verilog.tcl
 	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/write_verilog.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
@@ -563,7 +566,7 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.def
 # of the ECO's netlist with the patched RTL and the hand-off views, all on the ECO's layout.
 ECO_CHECK = python3 scripts/check_eco.py --cones $(ECO_BUILD)/cones/report.txt --record $(ECO_REPORTS)/eco1.txt
 
-.PHONY: eco-checks eco-checks-fail eco-own-checks eco-scan-shift eco-equivalence eco-equivalence-run eco-views \
+.PHONY: eco-checks eco-checks-fail eco-own-checks eco-scan-shift eco-equivalence eco-views \
   eco-signoff-run
 eco-checks: $(ECO_RESULTS)/5_route.odb scripts/check_eco.py
 	$(ECO_CHECK) --config signoff/ifs_eco1.toml
@@ -582,11 +585,10 @@ eco-own-checks: $(ECO_RESULTS)/6_final.odb
 eco-scan-shift: $(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(ECO_BUILD)/scan_final SCAN_ODB=$(ECO_RESULTS)/6_final.odb
 
-eco-equivalence: $(ECO_RESULTS)/6_final.v $(ECO_SYNTH)/ifs.v
-	$(MAKE) --no-print-directory RTL_LIST=$(ECO_SRC)/rtl/files.f SYNTH_DIR=$(ECO_SYNTH) eco-equivalence-run
+ECO_RTL_FILES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(ECO_SRC)/rtl/files.f)
 
-eco-equivalence-run:
-	$(call equivalence,$(ECO_RESULTS)/6_final.v,$(realpath $(ECO_BUILD))/equivalence)
+eco-equivalence: $(ECO_RESULTS)/6_final.v $(ECO_SYNTH)/ifs.v
+	$(call equivalence,$(ECO_RESULTS)/6_final.v,$(realpath $(ECO_BUILD))/equivalence,$(ECO_RTL_FILES),$(ECO_SYNTH))
 
 eco-views: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory LAYOUT=$(ECO_RESULTS) VIEWS=$(ECO_BUILD)/views VIEW_CHECK=$(ECO_BUILD)/view-check views
