@@ -15,3 +15,19 @@ ifs,setup_slack_ns,0.093808
 ifs,synth_cells,36806
 ifs,timed_endpoints,28281
 ifs,wire_length_um,324484
+ifs_eco1,bench_cycles_per_pair,1141.6
+ifs_eco1,bench_lanes,4
+ifs_eco1,cell_area_um2,6366.63
+ifs_eco1,core_area_um2,26271.1
+ifs_eco1,die_area_um2,32277.1
+ifs_eco1,excepted_endpoints,613
+ifs_eco1,exceptions,20
+ifs_eco1,hold_slack_ns,0.007841
+ifs_eco1,max_delays_ns,11
+ifs_eco1,pair_cycles_at_4_lanes,1141.6
+ifs_eco1,period_ns,1
+ifs_eco1,power_mw,76.0532
+ifs_eco1,setup_slack_ns,0.093445
+ifs_eco1,synth_cells,36836
+ifs_eco1,timed_endpoints,28281
+ifs_eco1,wire_length_um,326167

@@ -31,7 +31,7 @@ except = [
 # GOALS
 # Ceilings on the ECO's changes, from the patch's synthesized cone (build/eco/cones/report.txt): 47 data pins
 # change, 121 cells of the new cones have no equal in the released layout, 113 released cells are read by
-# those pins alone, and 322 nets touch the new cones or the rewired pins.
+# those pins alone, and 328 nets touch the new cones or the rewired pins.
 
 [[goal]]
 figure = "cells_added"
@@ -47,7 +47,7 @@ max = 0          # every released cell is locked while the new cells are placed
 
 [[goal]]
 figure = "nets_rerouted"
-max = 644        # twice the 322 nets on the cones' pins: the router also reroutes neighbours it rips up
+max = 656        # twice the 328 nets on the cones' pins: the router also reroutes neighbours it rips up
 
 # MODES
 
