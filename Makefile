@@ -312,7 +312,7 @@ views-check-fail: $(VIEWS)/ifs.v $(VIEWS)/ifs_slow.spef $(VIEWS)/ifs_func_fast.s
 # run. Checks that fail are reported and the rest still run; the target fails at the end if any did.
 RELEASE_TARGETS := own-checks own-checks-fail scan-shift-final views views-check-fail signoff-run
 ECO_TARGETS := eco-bench-fail eco-final eco-checks eco-checks-fail eco-own-checks eco-scan-shift eco-equivalence \
-  eco-views eco-signoff-run
+  eco-equivalence-fail eco-views eco-signoff-run
 
 .PHONY: signoff signoff-run scan-shift-final
 signoff: final
@@ -589,6 +589,17 @@ ECO_RTL_FILES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(ECO_SRC)/r
 
 eco-equivalence: $(ECO_RESULTS)/6_final.v $(ECO_SYNTH)/ifs.v
 	$(call equivalence,$(ECO_RESULTS)/6_final.v,$(realpath $(ECO_BUILD))/equivalence,$(ECO_RTL_FILES),$(ECO_SYNTH))
+
+# The same proof of release 1.0's routed netlist against the patched RTL must fail.
+.PHONY: eco-equivalence-fail eco-equivalence-release
+eco-equivalence-fail: $(ECO_BUILD)/base/6_final.v $(ECO_SYNTH)/ifs.v
+	! $(MAKE) --no-print-directory eco-equivalence-release >$(ECO_BUILD)/equivalence_release.log 2>&1
+	python3 -c "import json, sys; verdict = json.load(open(sys.argv[1]))['verdict']; \
+	  print('release 1.0 netlist against the patched RTL:', verdict); sys.exit(verdict == 'EQUIVALENT')" \
+	  $(realpath $(ECO_BUILD))/equivalence_release/report.json
+
+eco-equivalence-release:
+	$(call equivalence,$(realpath $(ECO_BUILD))/base/6_final.v,$(realpath $(ECO_BUILD))/equivalence_release,$(ECO_RTL_FILES),$(ECO_SYNTH))
 
 eco-views: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory LAYOUT=$(ECO_RESULTS) VIEWS=$(ECO_BUILD)/views VIEW_CHECK=$(ECO_BUILD)/view-check views

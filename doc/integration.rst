@@ -8,6 +8,29 @@ Figures come from the routed run ``route-3`` and its sign-off run
 release record ``runs/release-1.0.rst`` repeats them for the released
 commit.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on release 1.0's routed layout (``runs/eco-1.rst``),
+and for the top level it changes three things.
+
+- Nothing at the boundary moved. Sign-off's frozen check, run against
+  release 1.0's DEF, found the ports, pin shapes, pin order, outline, clock
+  tree and the place of every kept cell unchanged, so the LEF abstract, the
+  pins and the floorplan figures below hold for both releases.
+- A result with ``err`` set now carries pair 0 and every cost bit set
+  (interface, Result). Release 1.0 left both fields unspecified for such a
+  result.
+- The timing models, SDCs, SPEF, netlist and GDS of 1.1 are written from
+  the ECO's database by ``make eco-views`` into ``build/eco/views``, with the
+  same files and checks as below, and replace 1.0's. The ECO changed cells
+  inside the block only, on the paths into the result word's flops, and no
+  port path. Sign-off (``signoff-3``) gave +93.4 ps of setup at SS (release
+  1.0: +93.8 ps) and +7.8 ps of hold at FF (unchanged). The clock arrivals
+  below moved by at most 0.2 ps and sign-off's port skew by at most 0.9 ps;
+  the view SDC's mean arrival at SS is 259.909 ps (1.0: 259.871 ps), so the
+  port budgets stand as given.
+
 Outline
 -------
 

@@ -15,6 +15,8 @@ route-1 (stock tree)          62c8256  sign-off   +86.1     0         -14.7     
 route-2, signoff-1            4fb1f51  sign-off   +83.6     0         +11.7     0          0      42,735   6,404
 route-3, signoff-2            1a2bd42  sign-off   +93.8     0         +7.8      4, free    0      42,241   6,365
 release-1.0                   d898475  sign-off   +93.8     0         +7.8      4, free    0      42,241   6,365
+eco-1a (source nets)          226d7f2  sign-off   +45.4     0         +7.8      not read   0      42,265   6,367
+eco-1, signoff-3              ff6a1e8  sign-off   +93.4     0         +7.8      not read   0      42,264   6,367
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
 From route-1 on, WNS and hold are sign-off's (extracted, propagated
@@ -27,5 +29,8 @@ changed, and it is not the design. Records: ``trial-placement.rst``,
 (tap count of the designed tree, measured after the tree), ``route-2.rst``
 (with the sign-off run), ``rtl-freeze.rst``, ``route-3.rst`` (the 1.5:1
 outline and the ECO stage, with its sign-off run), ``release-1.0.rst``
-(the release runs from a clean checkout, with the DRC draws). In route-3, overflow
-counts the edges over the derated capacity, each with free tracks.
+(the release runs from a clean checkout, with the DRC draws), ``eco-1.rst``
+(release 1.1, an ECO on release 1.0's layout, with its first try eco-1a). In
+route-3, overflow counts the edges over the derated capacity, each with free
+tracks; the ECO runs route their touched nets incrementally and report no
+overflow figure.
