@@ -935,6 +935,17 @@ random          random sizes, phases and parameters
 Every run also checks the ready edges around each reset it applies and an
 access in the first cycle after it.
 
+Release 1.1's testbench, model and vectors (patches in ``eco/``) check the
+result rule of errored blocks. Every result with ``err`` set must carry pair
+0 and every cost bit set, checked directly as well as against the vectors,
+whose masks now cover every bit. The stream run gains three errored frames
+at full rate (tlast early at beat 5, early in the source part, and 3 beats
+late), each followed by a normal block. Each run prints how many errored
+results it checked, and tlast (7 of 14 results) and stream (3 of 24) fail
+when they checked none. On release 1.0's RTL the same bench fails in tlast
+and stream on each errored result and on nothing else (``make
+eco-bench-fail``).
+
 Throughput
 ~~~~~~~~~~
 
