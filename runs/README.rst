@@ -17,6 +17,7 @@ route-3, signoff-2            1a2bd42  sign-off   +93.8     0         +7.8      
 release-1.0                   d898475  sign-off   +93.8     0         +7.8      4, free    0      42,241   6,365
 eco-1a (source nets)          226d7f2  sign-off   +45.4     0         +7.8      not read   0      42,265   6,367
 eco-1, signoff-3              ff6a1e8  sign-off   +93.4     0         +7.8      not read   0      42,264   6,367
+release-1.1                   aa0bf6d  sign-off   +93.4     0         +7.8      not read   0      42,264   6,367
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
 From route-1 on, WNS and hold are sign-off's (extracted, propagated

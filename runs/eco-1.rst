@@ -119,6 +119,27 @@ patched RTL, the same check fails (``make eco-equivalence-fail``): it ends
 INCONCLUSIVE after its 600 s budget, finding no relation between the
 registers, rather than with a counterexample.
 
+Release run
+-----------
+
+Release 1.1 is commit ``aa0bf6d``. From a clean checkout of it, ``make
+signoff`` rebuilt release 1.0 from the RTL to its GDS (the same DEF as
+before, by checksum), then the ECO on it, and ran every own check on both
+layouts, both scan shifts, both equivalence runs, the views of both and
+both sign-off configurations, in 52 min 36 s, with no target failing. The
+ECO's DEF had the same checksum as the one ``signoff-3`` judged, and the
+figures of both runs equal those in the tables above. The sign-off
+verdicts::
+
+    SIGNOFF PASS ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 317 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ifs_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A clean clone of the same commit passed CI (``bash .ci/run`` with an empty
+HOME) in 19 min 3 s, run beside that ``make signoff``.
+
 What failed on the way
 ----------------------
 
@@ -142,5 +163,12 @@ What failed on the way
   build redid release 1.0's flow; it gave the same DEF (same checksum), and
   the macro now takes the RTL files as an argument.
 
-Not run: a DRC draw beyond sign-off's own, and the top-level timing with the
-new views.
+DRC ran on sign-off's own draw of 66 windows of the ECO's layout and on a
+second draw (``signoff run signoff/ifs_eco1.toml --only drc --seed 2``, 8 min
+49 s), 258 rules each, with no judged violation in either. By
+``scripts/drc_windows.py`` the first draw's windows include the two 10 um
+grid cells that hold 113 of the 121 new cells, and the second draw's include
+all four that hold them; together the draws covered at least 95 of the
+die's 330 windows.
+
+Not run: the top-level timing with the new views.
