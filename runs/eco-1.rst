@@ -137,6 +137,9 @@ verdicts::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ifs_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+``signoff run signoff/ifs_eco1.toml --release`` on the same layout, under the
+release bars, gave SIGNOFF PASS with nothing open (30 passed, 12 min 55 s).
+
 A clean clone of the same commit passed CI (``bash .ci/run`` with an empty
 HOME) in 19 min 3 s, run beside that ``make signoff``.
 
