@@ -14,6 +14,14 @@ PNR_TOOL := laypnr
 PNR_EXE := $(shell command -v $(PNR_TOOL))
 PNR_RUN = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 
+# LAYOUT SETTINGS OF A SPEED GRADE
+# LAYOUT_AREA_PER_PERIOD is the area, in %, that 1% of the period is worth to the router's repairs, and
+# LAYOUT_EFFORT (normal or high) how many rounds they run. The floorplan hook sources tools/grade.tcl, which
+# sets both in the database; unset, the router's defaults stand, as for releases 1.0 and 1.1.
+ifdef LAYOUT_AREA_PER_PERIOD
+export IFS_ROUTER_SETTINGS := $(CURDIR)/tools/grade.tcl
+endif
+
 # EQUIVALENCE
 EQUIV_TOOL := eqcheck
 
@@ -45,6 +53,15 @@ printf '%s\n' \
   "report_json: report.json" \
   "log_file: eqcheck.log" >$(2)/job.yaml
 cd $(2) && $(EQUIV_TOOL) --config job.yaml >run.log 2>&1 || (tail -30 run.log; exit 1)
+endef
+
+# $(1) work folder of a proof that must fail: passes only if the report refutes the equivalence and gives a
+# differing port with a witness. A pass, an undecided proof or a missing or unreadable report fails.
+define equivalence_refuted
+python3 -c "import json, sys; report = json.load(open(sys.argv[1])); verdict = report['verdict']; \
+  shown = [point for point in report['comparison']['differences'] if point.get('witness')]; \
+  print('faulted copy:', verdict, *['at %s, frame %s' % (point['candidate'], point['frames']) for point in shown[:1]]); \
+  sys.exit(verdict != 'NOT-EQUIVALENT' or not shown)" $(1)/report.json
 endef
 
 # VERSIONS
