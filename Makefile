@@ -5,6 +5,11 @@ THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := all
 
+# A speed grade's settings: its period and what its synthesis and layout set apart (flow/grade_*.mk).
+ifdef GRADE_SETTINGS
+include $(GRADE_SETTINGS)
+endif
+
 include tools/tools.mk
 
 # SOURCES
@@ -18,6 +23,7 @@ include flow/kit.mk
 # A stage is redone when the content of its committed inputs changes, not their dates. $(call digest,NAME,
 # FILES) hashes the files when make starts and names build/digest/NAME.sha, which is rewritten, and so
 # newer than the stage's outputs, only when the hash changes. A missing file changes the hash too.
+# A speed grade's sub-make keeps its digests beside its own build folder.
 DIGESTS := build/digest
 digest = $(shell mkdir -p $(DIGESTS) && sha256sum $(2) >$(DIGESTS)/$(1).new 2>&1; \
   if cmp -s $(DIGESTS)/$(1).new $(DIGESTS)/$(1).sha; then rm -f $(DIGESTS)/$(1).new; \
@@ -36,8 +42,8 @@ LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
   YOSYS_EXE=$(shell command -v yosys) IFS_ROOT=$(CURDIR) IFS_BUILD=$(CURDIR)/$(BUILD) \
-  DONT_USE_CELLS="$(PNR_DONT_USE)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
-FLOW_INPUTS := flow/config.mk flow/kit.mk $(FLOW_SDC) tools/tools.mk
+  DONT_USE_CELLS="$(PNR_DONT_USE)" $(GRADE_FLOW_ARGS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+FLOW_INPUTS := flow/config.mk flow/kit.mk $(FLOW_SDC) tools/tools.mk $(GRADE_SETTINGS)
 
 .PHONY: all synth floorplan place cts grt route final ci-place check-floorplan equivalence clean tool-versions
 all: place
@@ -45,7 +51,8 @@ all: place
 # SYNTHESIS
 synth: $(SYNTH_DIR)/ifs.v
 
-$(SYNTH_DIR)/ifs.v: $(call digest,synth,$(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk)
+$(SYNTH_DIR)/ifs.v: $(call digest,synth,$(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk \
+  $(GRADE_SETTINGS))
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(RTL_LIST),$(FLOW_SDC),$(SYNTH_DIR))
 	python3 scripts/cell_count.py $@ --lef $(SYNTH_LEFS) | tee $(SYNTH_DIR)/count.txt
@@ -53,8 +60,10 @@ $(SYNTH_DIR)/ifs.v: $(call digest,synth,$(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) too
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.def
 
-$(FLOORPLAN_DIR)/outline.mk: $(SYNTH_DIR)/ifs.v $(call digest,outline,flow/floorplan.py scripts/lefdef.py)
-	python3 flow/floorplan.py --netlist $< --lef $(PNR_LEFS) --out $(FLOORPLAN_DIR)
+# A drop-in layout fixes its pins where FLOORPLAN_PINS_FROM, the DEF of the layout it replaces, has them.
+$(FLOORPLAN_DIR)/outline.mk: $(SYNTH_DIR)/ifs.v $(call digest,outline,flow/floorplan.py scripts/lefdef.py $(FLOORPLAN_PINS_FROM))
+	python3 flow/floorplan.py --netlist $< --lef $(PNR_LEFS) --out $(FLOORPLAN_DIR) \
+	  $(if $(FLOORPLAN_PINS_FROM),--pins-from $(FLOORPLAN_PINS_FROM))
 
 $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/ifs.v $(FLOORPLAN_DIR)/outline.mk $(call digest,flow,$(FLOW_INPUTS))
 	mkdir -p $(RESULTS)
@@ -62,7 +71,7 @@ $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/ifs.v $(FLOORPLAN_DIR)/outline.mk $(call di
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call digest,floorplan,flow/pdn.tcl flow/scan_swap.tcl)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call digest,floorplan,flow/pdn.tcl flow/scan_swap.tcl tools/grade.tcl)
 	$(ORFS) do-floorplan
 
 # PLACEMENT
@@ -105,15 +114,15 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call digest,grt,flow/grt_pre.tcl)
 
 # ECO on the detail-routed database: extracted timing and electrical checks, a repair and an incremental
 # route only where something misses, then fill. Its record is reports/.../5_2_eco.txt.
-ECO_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
+FLOW_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call digest,eco,flow/eco.tcl flow/set_rc.tcl)
 	$(ORFS) do-5_2_route
-	IFS_RESULTS=$(RESULTS) IFS_REPORTS=$(ECO_REPORTS) IFS_SDC=$(FLOW_SDC) IFS_ROOT=$(CURDIR) IFS_PLATFORM=$(ASAP7) \
+	IFS_RESULTS=$(RESULTS) IFS_REPORTS=$(FLOW_REPORTS) IFS_SDC=$(FLOW_SDC) IFS_ROOT=$(CURDIR) IFS_PLATFORM=$(ASAP7) \
 	  PLATFORM_DIR=$(ASAP7) IFS_SLOW_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" IFS_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
 	  IFS_DONT_USE="$(PNR_DONT_USE)" $(PNR_RUN) flow/eco.tcl >$(LOGS)/5_2_eco.log 2>&1 || \
 	  (tail -30 $(LOGS)/5_2_eco.log; exit 1)
-	sed -n '/^figure/,/^$$/p' $(ECO_REPORTS)/5_2_eco.txt
+	sed -n '/^figure/,/^$$/p' $(FLOW_REPORTS)/5_2_eco.txt
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL: report, DEF, netlist and the merged GDS
@@ -177,8 +186,8 @@ final-check: $(LAYOUT)/6_final.def scripts/check_final.py
 	  tee $(CHECK_DIR)/final.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Each own check, seen to fail on a bad input: a copy of the routed DEF with every cell SLVT, a floorplan
-# whose core is a quarter narrower, one stretched to the earlier 1.62:1 outline, a 250 ps clock for the
-# loops, and the placed database, which has no clock tree, for the clock check. The target passes only if
+# whose core is a quarter narrower, one stretched to the earlier 1.62:1 outline, the functional SDC at a
+# 250 ps period for the loops, and the placed database, which has no clock tree, for the clock check. The target passes only if
 # every one of them fails.
 BAD := $(CHECK_DIR)/bad
 .PHONY: own-checks-fail
@@ -191,7 +200,6 @@ own-checks-fail: $(RESULTS)/6_final.def $(RESULTS)/6_final.odb $(BUILD)/placed.d
 	python3 -c "import json,sys; p=json.load(open(sys.argv[1])); x0,y0,x1,y1=p['core']; \
 	  p['core']=[x0,y0,x0+1.62*(y1-y0),y1]; p['die'][2]=p['core'][2]+x0; json.dump(p,open(sys.argv[2],'w'))" \
 	  $(FLOORPLAN_DIR)/floorplan.json $(BAD)/wide_core.json
-	sed 's/-period 1000 /-period 250 /' constraints/func.sdc >$(BAD)/fast_clock.sdc
 	! python3 scripts/check_final.py --def $(BAD)/all_slvt.def --lef $(PNR_LEFS) \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json >$(BAD)/slvt.txt
 	grep -q '^FAIL SLVT share' $(BAD)/slvt.txt
@@ -202,7 +210,7 @@ own-checks-fail: $(RESULTS)/6_final.def $(RESULTS)/6_final.odb $(BUILD)/placed.d
 	  --floorplan $(BAD)/wide_core.json >$(BAD)/outline.txt
 	grep -q 'has an aspect of 1.620' $(BAD)/outline.txt
 	! IFS_IN=$(RESULTS)/6_final.odb IFS_OUT=$(BAD)/loops.txt IFS_CORNER=slow IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" \
-	  IFS_SDC=$(BAD)/fast_clock.sdc IFS_PLATFORM=$(ASAP7) $(PNR_RUN) flow/report_loops.tcl >$(BAD)/loops.log 2>&1
+	  IFS_SDC=constraints/func.sdc IFS_CLK_PERIOD=250 IFS_PLATFORM=$(ASAP7) $(PNR_RUN) flow/report_loops.tcl >$(BAD)/loops.log 2>&1
 	grep -q '^FAIL: .*setup slack' $(BAD)/loops.txt
 	! IFS_IN=$(RESULTS)/3_place.odb IFS_OUT=$(BAD)/clock.txt IFS_ROUTED=0 IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" \
 	  $(CLOCK_LIMITS) $(CHECK_RUN) flow/report_clock.tcl >$(BAD)/clock.log 2>&1
@@ -309,7 +317,8 @@ views-check-fail: $(VIEWS)/ifs.v $(VIEWS)/ifs_slow.spef $(VIEWS)/ifs_func_fast.s
 # From a clean checkout: release 1.0 to its GDS with the own checks, the scan shift of the final netlist,
 # the hand-off views and the full sign-off run; then the ECO of release 1.1 on that layout, with the same
 # checks on its layout, its views, the equivalence of its netlist with the patched RTL and its own sign-off
-# run. Checks that fail are reported and the rest still run; the target fails at the end if any did.
+# run; then release 1.2, the 1.2 GHz grade of release 1.1, laid out anew with the same checks, views and its own
+# sign-off run. Checks that fail are reported and the rest still run; the target fails at the end if any did.
 RELEASE_TARGETS := own-checks own-checks-fail scan-shift-final views views-check-fail signoff-run
 ECO_TARGETS := eco-bench-fail eco-final eco-checks eco-checks-fail eco-own-checks eco-scan-shift eco-equivalence \
   eco-equivalence-fail eco-views eco-signoff-run
@@ -317,7 +326,7 @@ ECO_TARGETS := eco-bench-fail eco-final eco-checks eco-checks-fail eco-own-check
 .PHONY: signoff signoff-run scan-shift-final
 signoff: final
 	@failed=""; \
-	for target in $(RELEASE_TARGETS) $(ECO_TARGETS); do \
+	for target in $(RELEASE_TARGETS) $(ECO_TARGETS) $(GRADE_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -331,8 +340,9 @@ scan-shift-final:
 # PICTURE
 # The routed GDS, metal layers M2 to M7, for the README; committed with the run that made it.
 .PHONY: picture
+PICTURE := doc/img/routed.png
 picture: $(RESULTS)/6_final.gds scripts/draw_gds.py
-	$(PYTHON_EXE) scripts/draw_gds.py --gds $< --layers $(ASAP7)/KLayout/asap7.lyp --out doc/img/routed.png --width 900
+	$(PYTHON_EXE) scripts/draw_gds.py --gds $< --layers $(ASAP7)/KLayout/asap7.lyp --out $(PICTURE) --width 900
 
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --def $< --lef $(PNR_LEFS) --config flow/config.mk \
@@ -354,6 +364,19 @@ ci-place: $(BUILD)/gp.def
 # The netlist of the last placed step, against the RTL.
 equivalence: $(BUILD)/gp.v
 	$(call equivalence,$(realpath $(BUILD))/gp.v,$(realpath $(BUILD))/equivalence,$(RTL_FILES),$(SYNTH_DIR))
+
+# The netlist of the final layout, against the RTL.
+.PHONY: final-equivalence
+final-equivalence: $(BUILD)/final.v
+	$(call equivalence,$(realpath $(BUILD))/final.v,$(realpath $(BUILD))/equivalence_final,$(RTL_FILES),$(SYNTH_DIR))
+
+# The same proof on a copy with one known fault must fail (EQUIVALENCE OF A FAULTED COPY, below).
+.PHONY: final-equivalence-fail
+final-equivalence-fail: $(BUILD)/final.v scripts/plant_fault.py
+	$(call equivalence_fault,$(realpath $(BUILD))/final.v,$(realpath $(BUILD))/equivalence_fault,$(RTL_FILES),$(SYNTH_DIR))
+
+$(BUILD)/final.v: $(RESULTS)/6_final.odb flow/write_verilog.tcl
+	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/write_verilog.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
 
 $(BUILD)/gp.v: $(RESULTS)/3_3_place_gp.odb flow/write_verilog.tcl
 	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/write_verilog.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
@@ -431,13 +454,18 @@ activity-fail-%:
 # The landing check: function and coverage, model, reset states, the activity checks, the flow through
 # global placement with its checks, the scan shift, and the flow on to the GDS with the own checks of the
 # tree and the routed design and the hand-off views with their check; then release 1.1's bench on its
-# patched RTL and on release 1.0's, and its ECO with the checks of its layout.
+# patched RTL and on release 1.0's, and its ECO with the checks of its layout; and the 1.2 GHz grade to its GDS
+# with its own checks, scan shift and equivalence.
 ci: function model-test reset-x activity activity-fail ci-place scan-shift route-checks eco-bench eco-bench-fail \
-  eco-route
+  eco-route grade-route
 
-.PHONY: route-checks eco-route
+.PHONY: route-checks eco-route grade-route
 route-checks: final
 	$(MAKE) --no-print-directory own-checks own-checks-fail views views-check-fail
+
+# The 1.2 GHz grade, laid out anew, with its own checks, scan shift and equivalence.
+grade-route: eco-src
+	$(MAKE) --no-print-directory grade-final grade-own-checks grade-scan-shift grade-equivalence
 
 # The ECO of release 1.1 on the routed layout, with its configuration's checks and its own routed checks.
 eco-route: final
@@ -590,19 +618,124 @@ ECO_RTL_FILES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(ECO_SRC)/r
 eco-equivalence: $(ECO_RESULTS)/6_final.v $(ECO_SYNTH)/ifs.v
 	$(call equivalence,$(ECO_RESULTS)/6_final.v,$(realpath $(ECO_BUILD))/equivalence,$(ECO_RTL_FILES),$(ECO_SYNTH))
 
-# The same proof of release 1.0's routed netlist against the patched RTL must fail.
-.PHONY: eco-equivalence-fail eco-equivalence-release
-eco-equivalence-fail: $(ECO_BUILD)/base/6_final.v $(ECO_SYNTH)/ifs.v
-	! $(MAKE) --no-print-directory eco-equivalence-release >$(ECO_BUILD)/equivalence_release.log 2>&1
-	python3 -c "import json, sys; verdict = json.load(open(sys.argv[1]))['verdict']; \
-	  print('release 1.0 netlist against the patched RTL:', verdict); sys.exit(verdict == 'EQUIVALENT')" \
-	  $(realpath $(ECO_BUILD))/equivalence_release/report.json
+# EQUIVALENCE OF A FAULTED COPY
+# The proof must tell a wrong netlist from a right one: a copy of the final netlist with one gate of a
+# register's input cone swapped for a cell of another function (scripts/plant_fault.py) must end not
+# equivalent, with a counterexample. The fault sits in front of desc_ready, where the proof's traces reach it
+# from the ports; faults in front of u_cost.res_word[40] and u_result.res_valid ran out of the 600 s budget
+# undecided.
+FAULT_REGISTER := u_desc_queue.desc_ready
 
-eco-equivalence-release:
-	$(call equivalence,$(realpath $(ECO_BUILD))/base/6_final.v,$(realpath $(ECO_BUILD))/equivalence_release,$(ECO_RTL_FILES),$(ECO_SYNTH))
+# $(1) netlist, $(2) work folder (no symbolic link on its path), $(3) RTL files, $(4) synthesis folder. The
+# faulted copy and the proof's log sit beside the work folder, which the proof clears.
+define equivalence_fault
+rm -rf $(2) $(2).v $(2).log && mkdir -p $(dir $(2))
+python3 scripts/plant_fault.py --cone '$(FAULT_REGISTER)' $(1) $(2).v
+! $(MAKE) --no-print-directory equivalence-copy EQUIV_NETLIST=$(2).v EQUIV_DIR=$(2) EQUIV_RTL="$(3)" \
+  EQUIV_SYNTH=$(4) >$(2).log 2>&1
+$(call equivalence_refuted,$(2))
+endef
+
+.PHONY: equivalence-copy eco-equivalence-fail
+equivalence-copy:
+	$(call equivalence,$(EQUIV_NETLIST),$(EQUIV_DIR),$(EQUIV_RTL),$(EQUIV_SYNTH))
+
+eco-equivalence-fail: $(ECO_RESULTS)/6_final.v $(ECO_SYNTH)/ifs.v scripts/plant_fault.py
+	$(call equivalence_fault,$(ECO_RESULTS)/6_final.v,$(realpath $(ECO_BUILD))/equivalence_fault,$(ECO_RTL_FILES),$(ECO_SYNTH))
 
 eco-views: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory LAYOUT=$(ECO_RESULTS) VIEWS=$(ECO_BUILD)/views VIEW_CHECK=$(ECO_BUILD)/view-check views
 
 eco-signoff-run: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/ifs_eco1.toml --out build/signoff/ifs_eco1
+
+# SPEED GRADE PATHS
+# Release 1.1's routed layout timed at a grade's period (func, slow corner): every failing endpoint by class
+# and the worst path of each class stage by stage. Two timers read it: OpenROAD's, which sign-off runs, with
+# the wires that release 1.1's sign-off run extracted (build/signoff/ifs_eco1, from make eco-signoff-run), and
+# the flow's own, with its own extraction. OpenROAD reads the layout as LEF and DEF.
+PATHS_PERIOD ?= 833.3
+PATHS_DIR := build/paths
+PATHS_SPEF := build/signoff/ifs_eco1/parasitics/SS.spef
+STA_RUN := openroad -no_splash -no_init -threads $(THREADS) -exit
+
+.PHONY: grade-paths
+grade-paths: $(PATHS_DIR)/eco1_signoff_$(PATHS_PERIOD).txt $(PATHS_DIR)/eco1_flow_$(PATHS_PERIOD).txt
+
+$(PATHS_SPEF):
+	@echo "$@ comes from release 1.1's sign-off run: make eco-signoff-run"; exit 1
+
+$(PATHS_DIR)/eco1_signoff_%.txt: $(ECO_RESULTS)/6_final.def $(PATHS_SPEF) flow/report_paths.tcl scripts/path_classes.py \
+  constraints/func.sdc
+	mkdir -p $(PATHS_DIR)
+	IFS_DEF=$< IFS_LEFS="$(PNR_LEFS)" IFS_PARASITICS=$(PATHS_SPEF) IFS_OUT=$(PATHS_DIR)/eco1_signoff_$*.paths \
+	  IFS_CLK_PERIOD=$* IFS_SDC=constraints/func.sdc IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" \
+	  $(STA_RUN) flow/report_paths.tcl >$(PATHS_DIR)/eco1_signoff_$*.log 2>&1 || (tail -20 $(PATHS_DIR)/eco1_signoff_$*.log; exit 1)
+	python3 scripts/path_classes.py --paths $(PATHS_DIR)/eco1_signoff_$*.paths --floorplan $(FLOORPLAN_DIR)/floorplan.json \
+	  >$@.tmp && mv $@.tmp $@
+	head -14 $@
+
+$(PATHS_DIR)/eco1_flow_%.txt: $(ECO_RESULTS)/6_final.odb flow/report_paths.tcl scripts/path_classes.py constraints/func.sdc
+	mkdir -p $(PATHS_DIR)
+	IFS_IN=$< IFS_OUT=$(PATHS_DIR)/eco1_flow_$*.paths IFS_CLK_PERIOD=$* IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" $(CHECK_RUN) \
+	  flow/report_paths.tcl >$(PATHS_DIR)/eco1_flow_$*.log 2>&1 || (tail -20 $(PATHS_DIR)/eco1_flow_$*.log; exit 1)
+	python3 scripts/path_classes.py --paths $(PATHS_DIR)/eco1_flow_$*.paths --floorplan $(FLOORPLAN_DIR)/floorplan.json \
+	  >$@.tmp && mv $@.tmp $@
+	head -14 $@
+
+# RELEASE 1.2: THE 1.2 GHZ SPEED GRADE OF RELEASE 1.1
+# Release 1.1's RTL (the patched copy) through the same flow, floorplan generator and scripts, with the grade's
+# settings (flow/grade_1g2.mk: its period, which reaches every constraint file as IFS_CLK_PERIOD, and what its
+# synthesis and layout set apart), in a build folder of its own. The sub-make keeps its own digests, so the
+# release builds and the grade's never see each other's hashes.
+GRADE_SETTINGS_1G2 := flow/grade_1g2.mk
+GRADE := build/g1g2
+GRADE_FLOW := $(GRADE)/flow
+GRADE_RESULTS := $(CURDIR)/$(GRADE_FLOW)/results/asap7/$(TOP)/base
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_FLOW) DIGESTS=$(GRADE)/digest RTL_LIST=$(ECO_SRC)/rtl/files.f \
+  GRADE_SETTINGS=$(GRADE_SETTINGS_1G2)
+
+GRADE_PERIOD := $(shell sed -n 's/^export IFS_CLK_PERIOD := //p' $(GRADE_SETTINGS_1G2))
+GRADE_SRC := $(GRADE)/src
+
+.PHONY: grade-synth grade-place grade-cts grade-grt grade-final
+grade-synth grade-place grade-cts grade-grt grade-final: grade-%: $(ECO_SRC)/design.json $(ECO_RESULTS)/6_final.def
+	$(GRADE_MAKE) $*
+
+# The grade's design for sign-off: release 1.1's patched copy, with the core clock at the grade's period.
+$(GRADE_SRC)/design.json: $(ECO_SRC)/design.json $(GRADE_SETTINGS_1G2)
+	mkdir -p $(GRADE_SRC)
+	python3 -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	  clock = next(c for c in design['clocks'] if c['port'] == 'clk'); \
+	  clock['period_ns'] = clock['target_ns'] = round(float(sys.argv[2]) / 1000, 4); \
+	  json.dump(design, open(sys.argv[3], 'w'), indent=2)" $< $(GRADE_PERIOD) $@
+
+# GRADE CHECKS
+# The own checks of the tree and the routed layout, the scan shift, the equivalence of the final netlist with
+# release 1.1's RTL and the hand-off views, all in the grade's sub-make and so at its period.
+.PHONY: grade-own-checks grade-scan-shift grade-equivalence grade-equivalence-fail grade-picture grade-views \
+  grade-signoff-run
+grade-own-checks: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) own-checks
+
+grade-scan-shift: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) scan-shift-final
+
+grade-equivalence: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) final-equivalence
+
+grade-equivalence-fail: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) final-equivalence-fail
+
+grade-picture: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) PICTURE=doc/img/routed-1g2.png picture
+
+grade-views: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) VIEWS=$(GRADE)/views VIEW_CHECK=$(GRADE)/view-check views
+
+grade-signoff-run: $(GRADE_SRC)/design.json
+	$(GRADE_MAKE) final
+	signoff run signoff/ifs_1g2.toml --out build/signoff/ifs_1g2
+
+GRADE_TARGETS := grade-final grade-own-checks grade-scan-shift grade-equivalence grade-equivalence-fail grade-views \
+  grade-signoff-run

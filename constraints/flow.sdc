@@ -1,5 +1,14 @@
+# CORE CLOCK PERIOD
+# 1,000 ps for releases 1.0 and 1.1. A speed grade gives its period in ps as IFS_CLK_PERIOD (an environment
+# variable of the flow, a mode variable of sign-off); the port budgets below stay in ps whatever the period.
+if {[info exists ::env(IFS_CLK_PERIOD)]} {
+  set clk_period $::env(IFS_CLK_PERIOD)
+} else {
+  set clk_period 1000
+}
+
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -58,7 +67,8 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CROSSINGS
-# The core and ring clocks are unrelated: bound each crossing to the core period and leave hold to the synchronizers.
+# The core and ring clocks are unrelated: bound each crossing to 1 ns, whatever the grade, and leave hold to the
+# synchronizers.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
@@ -67,13 +77,16 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # SCAN
 # The scan enable stays free here, unlike in the sign-off modes, because a clock gate whose test enable is held
 # high passes no clock edge in the timer, and shift hold behind the gates would go unrepaired.
-set_input_delay {*}$outside -max 500 [get_ports scan_en]
+# Scan ports change only between cycles of the 100 MHz shift clock, so they keep 500 ps inside the block at
+# every core period: a faster grade gives them a smaller input and output delay, not a smaller share.
+set scan_delay [expr {$clk_period - 500}]
+set_input_delay {*}$outside -max $scan_delay [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$outside -max 500 $core_in
+set_input_delay {*}$outside -max $scan_delay $core_in
 set_input_delay {*}$outside -min 0 $core_in
-set_output_delay {*}$outside -max 500 $core_out
+set_output_delay {*}$outside -max $scan_delay $core_out
 set_output_delay {*}$outside -min 0 $core_out
 # Chain 15 holds the ring-domain flops, so its ports count from ring_clk.
 set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[15]}]

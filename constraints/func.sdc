@@ -1,5 +1,14 @@
+# CORE CLOCK PERIOD
+# 1,000 ps for releases 1.0 and 1.1. A speed grade gives its period in ps as IFS_CLK_PERIOD (an environment
+# variable of the flow, a mode variable of sign-off); the port budgets below stay in ps whatever the period.
+if {[info exists ::env(IFS_CLK_PERIOD)]} {
+  set clk_period $::env(IFS_CLK_PERIOD)
+} else {
+  set clk_period 1000
+}
+
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -59,7 +68,8 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CROSSINGS
-# The core and ring clocks are unrelated: bound each crossing to the core period and leave hold to the synchronizers.
+# The core and ring clocks are unrelated: bound each crossing to 1 ns, whatever the grade, and leave hold to the
+# synchronizers.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
@@ -69,5 +79,5 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The scan inputs stay low in functional mode.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 # The last flop of each chain also drives its scan output, which carries nothing in this mode: bound that path
-# to a core period instead of giving it a port budget.
+# to 1 ns instead of giving it a port budget.
 set_max_delay 1000 -to [get_ports {scan_out[*]}]

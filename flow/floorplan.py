@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
-from lefdef import plain, read_lef  # noqa: E402
+from lefdef import plain, read_def, read_lef  # noqa: E402
 
 # Outline frozen with the RTL (LANES = 4): 5,383 um2 of cells and 11,597 um2 of macros at 54% give a core
 # of 1.5:1, rounded up to whole sites and rows. A later netlist must not move it.
@@ -101,6 +101,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--top", default="ifs")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pins-from", metavar="DEF",
+                        help="fix every pin where this DEF has it, in place of the pin regions (a drop-in layout)")
     args = parser.parse_args()
 
     lef = read_lef(args.lef)
@@ -221,10 +223,28 @@ def main():
             box = " ".join(f"[ord::microns_to_dbu {value:.3f}]" for value in mouth)
             out.write(f"[odb::dbBlockage_create $block {box}] setSoft\n")
 
+    # A drop-in layout takes each pin's layer, centre and size from the layout it replaces, and the pins are
+    # fixed, so that pin placement leaves them.
     with open(os.path.join(args.out, "pins.tcl"), "w") as out:
-        for group in groups:
-            out.write(f"set_io_pin_constraint -pin_names {{{' '.join(group['patterns'])}}} "
-                      f"-region {group['side']}:{group['begin']:.3f}-{group['end']:.3f}\n")
+        if args.pins_from:
+            given = read_def(args.pins_from)
+            signals = [name for name, pin in given.pins.items() if pin.use not in ("POWER", "GROUND")]
+            if sorted(signals) != sorted(ports):
+                sys.exit(f"{args.pins_from}: its pins differ from the ports of {args.top}")
+            if any(abs(a - b) > 1e-6 for a, b in zip(given.die, die)):
+                sys.exit(f"{args.pins_from}: die {given.die} differs from {tuple(die)}")
+            for port in ports:
+                pin = given.pins[port]
+                if pin.orient != "N" or not pin.layer:
+                    sys.exit(f"{args.pins_from}: pin {port} has no plain shape")
+                x1, y1, x2, y2 = pin.box
+                centre = (pin.x + (x1 + x2) / 2, pin.y + (y1 + y2) / 2)
+                out.write(f"place_pin -pin_name {{{port}}} -layer {pin.layer} "
+                          f"-location {{{centre[0]:.4f} {centre[1]:.4f}}} -pin_size {{{x2 - x1:.4f} {y2 - y1:.4f}}}\n")
+        else:
+            for group in groups:
+                out.write(f"set_io_pin_constraint -pin_names {{{' '.join(group['patterns'])}}} "
+                          f"-region {group['side']}:{group['begin']:.3f}-{group['end']:.3f}\n")
 
     summary = {
         "aspect": round(core_width / core_height, 4), "channel": CHANNEL, "table_channel": round(table_channel, 3),

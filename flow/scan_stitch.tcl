@@ -2,6 +2,18 @@ set block [ord::get_db_block]
 set chain_count 16
 set ring_chain 15
 
+# PLACEMENT FOR THE CHAINS
+# Chains are stitched by place. With every pin fixed (a drop-in layout) the stock step skips its placement
+# without pins, so the cells are placed here first.
+set placed 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { incr placed }
+}
+if {!$placed} {
+  global_placement -skip_io -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
 # The port, or "", that a net comes from through buffers, inverters and clock gates.
 proc ifs_source_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {

@@ -34,3 +34,7 @@ foreach inst [$block getInsts] {
 
 if {[llength $kept]} { error "flops without a scan twin: [join $kept {, }]" }
 puts "Scan swap: $swapped flops now scan flops"
+
+# ROUTER SETTINGS
+# A speed grade's settings of the router, which the database keeps for every later stage.
+if {[info exists ::env(IFS_ROUTER_SETTINGS)]} { source $::env(IFS_ROUTER_SETTINGS) }
