@@ -1,11 +1,7 @@
 # CORE CLOCK PERIOD
 # 1,000 ps for releases 1.0 and 1.1. A speed grade gives its period in ps as IFS_CLK_PERIOD (an environment
 # variable of the flow, a mode variable of sign-off); the port budgets below stay in ps whatever the period.
-if {[info exists ::env(IFS_CLK_PERIOD)]} {
-  set clk_period $::env(IFS_CLK_PERIOD)
-} else {
-  set clk_period 1000
-}
+set clk_period [expr {[info exists ::env(IFS_CLK_PERIOD)] ? $::env(IFS_CLK_PERIOD) : 1000}]
 
 # CLOCKS
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -68,8 +64,7 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CROSSINGS
-# The core and ring clocks are unrelated: bound each crossing to 1 ns, whatever the grade, and leave hold to the
-# synchronizers.
+# The core and ring clocks are unrelated: bound each crossing to 1 ns and leave hold to the synchronizers.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

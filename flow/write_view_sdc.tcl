@@ -56,6 +56,9 @@ foreach line $lines {
         $corner $clock $mean $count]
     }
     dict set words $name [list clock $clock]
+  } elseif {[regexp {^\s*set\s+(\w+)\s+(\[expr\s.*\])\s*$} $line -> name value]} {
+    # A computed figure, such as the core period that a grade gives, is written as its value.
+    dict set words $name [list text [uplevel #0 [list subst $value]]]
   } elseif {[regexp {^\s*set\s+(\w+)\s+(\[.*\])\s*$} $line -> name value]} {
     dict set words $name [list text $value]
   }
