@@ -8,6 +8,47 @@ Figures come from the routed run ``route-3`` and its sign-off run
 release record ``runs/release-1.0.rst`` repeats them for the released
 commit.
 
+Release 1.2
+-----------
+
+Release 1.2 is a 1.2 GHz speed grade of release 1.1 (``runs/grade-1g2.rst``):
+the same RTL and function, laid out anew at a core clock of 833.3 ps. For
+the top level it differs in these points.
+
+- The core clock ``clk`` runs at 833.3 ps. ``ring_clk``, the scan shift
+  clock and every port budget stay as they are, in ps (stream 450 ps,
+  descriptors 500 ps, results 550 ps, ring 4 ns), so the neighbours see the
+  same budgets counted from a faster edge.
+- Nothing at the boundary moved. Sign-off's frozen check, run against
+  release 1.1's DEF, found the ports, pin shapes, pin order and outline
+  unchanged, so the pin table and outline below hold. The cells inside,
+  the clock tree and the routing are new.
+- The views are written from the grade's database by ``make grade-views``
+  into ``build/g1g2/views``, with the same files and checks as below, and
+  replace 1.1's for a 1.2 GHz part. Their SDCs carry the 833.3 ps clock, and
+  the models are written under it. The clock arrivals differ from
+  1.1's (table below), so a top that balances its tree to the block must
+  take the grade's figures.
+- Power on the workload rises with the clock, and the IR figures with it
+  (table below).
+
+=====================================  =================  =================
+item                                   release 1.1        release 1.2
+=====================================  =================  =================
+core clock                             1,000 ps           833.3 ps
+setup at SS, func (sign-off)           +93.4 ps           +34.0 ps
+hold at FF, func (sign-off)            +7.8 ps            +10.4 ps
+mean clock arrival at SS (view SDC)    259.9 ps           264.4 ps
+clock insertion / skew at SS (own)     313.0 / 41.9 ps    315.4 / 49.5 ps
+power on the workload, TT              76.1 mW            83.7 mW
+static IR drop per rail                0.87%              0.97%
+placed cells                           42,264             44,157
+=====================================  =================  =================
+
+Both power figures come from sign-off's workload run at the release's own
+period. Of the grade's 83.7 mW, the nine macros take 64.7 mW (1.1:
+59.8 mW), since they are read as often in fewer nanoseconds.
+
 Release 1.1
 -----------
 
@@ -95,18 +136,18 @@ Pins
 All pins are on M4 (west and east edges) and M5 (south edge); positions are
 the centres along the edge, in um from the die's origin.
 
-=================================  ========  ===========  ===================================
-ports                              edge      along edge   clock and budget (of the period)
-=================================  ========  ===========  ===================================
+=================================  ========  ============  ===================================
+ports                              edge      along edge    clock and budget (of the period)
+=================================  ========  ============  ===================================
 ``s_axis_*`` (131, stream)         west      34.4 to 56.8  ``clk``, 450 ps in and out
 ``desc_*`` (66, descriptors)       west      40.9 to 51.1  ``clk``, 500 ps in and out
 ``res_*`` (66, results)            east      21.9 to 33.9  ``clk``, 550 ps in and out
-``clk``                            south     9.0          root of the block's tree
+``clk``                            south     9.0           root of the block's tree
 ``ring_*``, ``rst_n``,             south     109.8 to      ``ring_clk``, 4 ns in and out; the
-``ring_rst_n`` (103)                         206.3        resets asynchronous
-``scan_*`` (33)                    south     12.1 to      shift mode only, 4 ns
+``ring_rst_n`` (103)                         206.3         resets asynchronous
+``scan_*`` (33)                    south     12.1 to       shift mode only, 4 ns
                                              212.8
-=================================  ========  ===========  ===================================
+=================================  ========  ============  ===================================
 
 Every port is registered inside the block, and every ready comes from a
 register. The budget is the share of the period that the block takes,

@@ -393,6 +393,10 @@ clk        1.0 GHz    ports for descriptors, stream and results, datapath,
 ring_clk   100 MHz    ring node and the ring half of the crossing
 =========  =========  ========================================================
 
+From release 1.2 the block also comes as a 1.2 GHz speed grade: ``clk`` at
+833.3 ps with the same logic, cycle counts and port budgets in ps. Every
+other figure of this specification holds for it.
+
 The two clocks are asynchronous. Only ``ifs_cdc_handshake`` carries signals
 between them. Every signal it passes is either a toggle or a hold line into a
 two-stage ``ifs_sync``, or a held word that is stable while its toggle is in

@@ -18,6 +18,10 @@ release-1.0                   d898475  sign-off   +93.8     0         +7.8      
 eco-1a (source nets)          226d7f2  sign-off   +45.4     0         +7.8      not read   0      42,265   6,367
 eco-1, signoff-3              ff6a1e8  sign-off   +93.4     0         +7.8      not read   0      42,264   6,367
 release-1.1                   aa0bf6d  sign-off   +93.4     0         +7.8      not read   0      42,264   6,367
+g1 (1.2 GHz, synthesis)       9eef265  placement  -35.7     -399      +5.0      not run    -      42,937   6,705
+g2 (price of speed)           9eef265  placement  -28.5     -140      +5.0      not run    -      42,539   6,677
+g3 (scan ports), pins moved   9eef265  sign-off   +28.7     0         +12.3     not read   0      44,237   6,539
+g4, signoff-4                 9eef265  sign-off   +34.0     0         +10.4     1, free    0      44,157   6,588
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
 From route-1 on, WNS and hold are sign-off's (extracted, propagated
@@ -31,7 +35,11 @@ changed, and it is not the design. Records: ``trial-placement.rst``,
 (with the sign-off run), ``rtl-freeze.rst``, ``route-3.rst`` (the 1.5:1
 outline and the ECO stage, with its sign-off run), ``release-1.0.rst``
 (the release runs from a clean checkout, with the DRC draws), ``eco-1.rst``
-(release 1.1, an ECO on release 1.0's layout, with its first try eco-1a). In
+(release 1.1, an ECO on release 1.0's layout, with its first try eco-1a),
+``grade-1g2.rst`` (release 1.2, the 1.2 GHz grade: its path plan and runs g1
+to g4; g1 to g3 were made on the working tree with the settings each names,
+which commit ``9eef265`` holds in their final form, and their timing is at
+833.3 ps). In
 route-3, overflow counts the edges over the derated capacity, each with free
 tracks; the ECO runs route their touched nets incrementally and report no
 overflow figure.

@@ -15,6 +15,22 @@ ifs,setup_slack_ns,0.093808
 ifs,synth_cells,36806
 ifs,timed_endpoints,28281
 ifs,wire_length_um,324484
+ifs_1g2,bench_cycles_per_pair,1141.6
+ifs_1g2,bench_lanes,4
+ifs_1g2,cell_area_um2,6588.38
+ifs_1g2,core_area_um2,26271.1
+ifs_1g2,die_area_um2,32277.1
+ifs_1g2,excepted_endpoints,613
+ifs_1g2,exceptions,20
+ifs_1g2,hold_slack_ns,0.010433
+ifs_1g2,max_delays_ns,11
+ifs_1g2,pair_cycles_at_4_lanes,1141.6
+ifs_1g2,period_ns,0.8333
+ifs_1g2,power_mw,83.667
+ifs_1g2,setup_slack_ns,0.033967
+ifs_1g2,synth_cells,39087
+ifs_1g2,timed_endpoints,28281
+ifs_1g2,wire_length_um,332912
 ifs_eco1,bench_cycles_per_pair,1141.6
 ifs_eco1,bench_lanes,4
 ifs_eco1,cell_area_um2,6366.63
