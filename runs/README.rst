@@ -22,6 +22,7 @@ g1 (1.2 GHz, synthesis)       9eef265  placement  -35.7     -399      +5.0      
 g2 (price of speed)           9eef265  placement  -28.5     -140      +5.0      not run    -      42,539   6,677
 g3 (scan ports), pins moved   9eef265  sign-off   +28.7     0         +12.3     not read   0      44,237   6,539
 g4, signoff-4                 9eef265  sign-off   +34.0     0         +10.4     1, free    0      44,157   6,588
+release-1.2                   4d3b6a2  sign-off   +34.0     0         +10.4     1, free    0      44,157   6,588
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
 From route-1 on, WNS and hold are sign-off's (extracted, propagated

@@ -286,3 +286,56 @@ Failed on the way
 - The release ECO stage's report had gone to release 1.1's report folder
   (a variable defined twice in the Makefile); g3's ECO record overwrote
   release 1.1's there until the fix.
+
+Release runs
+------------
+
+``make signoff`` from a clean checkout of commit ``4d3b6a2`` rebuilt
+release 1.0 (final DEF MD5 ``d563b62a...``), release 1.1 (``1fe0c1c6...``)
+and release 1.2 (``58cebabf...``) from the RTL, ran every own check, scan
+shift, equivalence run, failing case and view check of all three, and gave
+**SIGNOFF PASS** on ``signoff/ifs.toml`` (28 checks),
+``signoff/ifs_eco1.toml`` (29) and ``signoff/ifs_1g2.toml`` (29, the record
+within 2% of ``signoff-4``), in 73 min 46 s. The grade's figures equal
+``signoff-4``'s above. Its check lines::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 62 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  size         2 of 2 items passed, 84 s
+    PASS  structure    6 of 6 items passed, 107 s
+    PASS  macros       11 of 11 items passed, 114 s
+    PASS  bench        16 of 16 items passed, 131 s
+    PASS  design       14 of 14 items passed, 139 s
+    PASS  crossings    7 of 7 items passed, 219 s
+    PASS  coverage     3 of 3 items passed, 269 s
+    PASS  parasitics   3 of 3 items passed, 284 s
+    PASS  electrical   13 of 13 items passed, 287 s
+    PASS  slack        36 of 36 items passed, 296 s
+    PASS  corners      11 of 11 items passed, 301 s
+    PASS  frozen       4 of 4 items passed, 303 s
+    PASS  equiv        6 of 6 items passed, 307 s
+    PASS  mutants      2 of 2 items passed, 362 s
+    PASS  lvs          7 of 7 items passed, 452 s
+    PASS  routing      6 of 6 items passed, 454 s
+    PASS  gatesim      24 of 24 items passed, 664 s
+    PASS  power        4 of 4 items passed, 752 s
+    PASS  clocks       16 of 16 items passed, 805 s
+    PASS  constrained  19 of 19 items passed, 806 s
+    PASS  exceptions   3 of 3 items passed, 806 s
+    PASS  sdc          21 of 21 items passed, 806 s
+    PASS  rtl          7 of 7 items passed, 837 s
+    PASS  ir           2 of 2 items passed, 880 s
+    PASS  drc          3 of 3 items passed, 888 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ifs_1g2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``signoff run signoff/ifs_1g2.toml --release`` in the same checkout gave
+**SIGNOFF PASS** under the release bars, with nothing open (14 min 53 s).
+A clean-clone CI run with an empty HOME passed on the same commit in 30 min
+25 s, run beside that ``make signoff``.
