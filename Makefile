@@ -41,7 +41,7 @@ LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
 # STOCK FLOW
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
-  YOSYS_EXE=$(shell command -v yosys) IFS_ROOT=$(CURDIR) IFS_BUILD=$(CURDIR)/$(BUILD) \
+  YOSYS_EXE=$(shell command -v yosys) IFS_ROOT=$(CURDIR) IFS_BUILD=$(CURDIR)/$(patsubst %/floorplan,%,$(FLOORPLAN_DIR)) \
   DONT_USE_CELLS="$(PNR_DONT_USE)" $(GRADE_FLOW_ARGS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOW_INPUTS := flow/config.mk flow/kit.mk $(FLOW_SDC) tools/tools.mk $(GRADE_SETTINGS)
 
@@ -116,14 +116,34 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call digest,grt,flow/grt_pre.tcl)
 # route only where something misses, then fill. Its record is reports/.../5_2_eco.txt.
 FLOW_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call digest,eco,flow/eco.tcl flow/set_rc.tcl)
-	$(ORFS) do-5_2_route
-	IFS_RESULTS=$(RESULTS) IFS_REPORTS=$(FLOW_REPORTS) IFS_SDC=$(FLOW_SDC) IFS_ROOT=$(CURDIR) IFS_PLATFORM=$(ASAP7) \
+ROUTE_ECO = IFS_RESULTS=$(RESULTS) IFS_REPORTS=$(FLOW_REPORTS) IFS_SDC=$(FLOW_SDC) IFS_ROOT=$(CURDIR) IFS_PLATFORM=$(ASAP7) \
 	  PLATFORM_DIR=$(ASAP7) IFS_SLOW_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" IFS_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
 	  IFS_DONT_USE="$(PNR_DONT_USE)" $(PNR_RUN) flow/eco.tcl >$(LOGS)/5_2_eco.log 2>&1 || \
 	  (tail -30 $(LOGS)/5_2_eco.log; exit 1)
+
+ifndef SPARE_START
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call digest,eco,flow/eco.tcl flow/set_rc.tcl)
+	$(ORFS) do-5_2_route
+	$(ROUTE_ECO)
 	sed -n '/^figure/,/^$$/p' $(FLOW_REPORTS)/5_2_eco.txt
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+else
+# SPARE CELLS
+# A layout with spares starts from the routed database in SPARE_START: flow/spares.tcl adds the groups of
+# the table SPARE_TABLE in free sites and routes their tie nets, and the ECO, fill and final stages follow.
+$(RESULTS)/5_route.odb: $(SPARE_START) $(call digest,spares,$(SPARE_TABLE) flow/spares.tcl flow/eco.tcl flow/grt_pre.tcl \
+  flow/set_rc.tcl $(FLOW_INPUTS))
+	mkdir -p $(RESULTS) $(FLOW_REPORTS) $(LOGS)
+	cp $(dir $(SPARE_START))5_1_grt.sdc $(RESULTS)/
+	IFS_START=$(SPARE_START) IFS_SPARE_TABLE=$(SPARE_TABLE) IFS_OUT=$(RESULTS)/5_2_route.odb IFS_REPORTS=$(FLOW_REPORTS) \
+	  IFS_ROOT=$(CURDIR) IFS_PLATFORM=$(ASAP7) PLATFORM_DIR=$(ASAP7) IFS_SLOW_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" \
+	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 $(PNR_RUN) flow/spares.tcl \
+	  >$(LOGS)/5_1_spares.log 2>&1 || (tail -30 $(LOGS)/5_1_spares.log; exit 1)
+	sed -n '1,/^$$/d; /^$$/q; p' $(FLOW_REPORTS)/spares.txt
+	$(ROUTE_ECO)
+	sed -n '/^figure/,/^$$/p' $(FLOW_REPORTS)/5_2_eco.txt
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+endif
 
 # FINAL: report, DEF, netlist and the merged GDS
 final: $(RESULTS)/6_final.gds
@@ -220,6 +240,8 @@ own-checks-fail: $(RESULTS)/6_final.def $(RESULTS)/6_final.odb $(BUILD)/placed.d
 # HAND-OFF VIEWS
 # GDS, LEF abstract and netlist, a SPEF for each corner, and for each mode and corner an SDC with plain
 # port delays and a Liberty model, one corner a session. Every view SDC is checked as it is handed over.
+# The scripts that write and check them set the router's timer as sign-off's (tools/timer.tcl).
+export IFS_TIMER_SETTINGS := $(CURDIR)/tools/timer.tcl
 VIEWS := build/views
 VIEW_CHECK := build/view-check
 VIEW_MODES := func shift
@@ -254,7 +276,8 @@ $(VIEWS)/ifs_%.spef: $(LAYOUT)/6_final.odb flow/write_views.tcl
 # The port delays count from the mean clock arrival at the registers, which differs by corner, so each
 # corner has its own SDC. The names without a corner hold the slow corner's, at which the block is closed.
 define view_sdc
-$(VIEWS)/ifs_$(1)_%.sdc: $(LAYOUT)/6_final.odb $(VIEWS)/ifs_%.spef constraints/$(1).sdc flow/write_view_sdc.tcl
+$(VIEWS)/ifs_$(1)_%.sdc: $(LAYOUT)/6_final.odb $(VIEWS)/ifs_%.spef constraints/$(1).sdc flow/write_view_sdc.tcl \
+  $(IFS_TIMER_SETTINGS)
 	IFS_IN=$$< IFS_MODE_SDC=constraints/$(1).sdc IFS_PARASITICS=$(VIEWS)/ifs_$$*.spef IFS_CORNER=$$* \
 	  IFS_LIBS="$$(CORNER_LIBS_$$*)" IFS_OUT=$$@ $$(PNR_RUN) flow/write_view_sdc.tcl >$$@.log 2>&1 || (tail $$@.log; exit 1)
 	grep '^MEAN' $$@.log
@@ -267,7 +290,7 @@ $(foreach mode,$(VIEW_MODES),$(VIEWS)/ifs_$(mode).sdc): $(VIEWS)/ifs_%.sdc: $(VI
 # The case analysis of each mode decides which port checks the model holds (functional inputs or scan
 # inputs), so each mode has its own model.
 $(foreach pair,$(VIEW_PAIRS),$(VIEWS)/ifs_$(pair).lib): $(VIEWS)/ifs_%.lib: $(LAYOUT)/6_final.odb $(VIEWS)/ifs_%.sdc \
-  flow/write_views.tcl
+  flow/write_views.tcl $(IFS_TIMER_SETTINGS)
 	grep -v set_driving_cell $(VIEWS)/ifs_$*.sdc >$(VIEWS)/ifs_$*.model.sdc
 	IFS_IN=$< IFS_LIB=$@ IFS_LIB_NAME=ifs_$* IFS_SDC=$(VIEWS)/ifs_$*.model.sdc \
 	  IFS_PARASITICS=$(VIEWS)/ifs_$(call view_corner,$*).spef IFS_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" \
@@ -284,12 +307,13 @@ define view_check_script
 mkdir -p $(dir $(4))
 printf '%s\n' "set view_liberty {$(CORNER_LIBS_$(2))}" "set view_netlist $(abspath $(VIEWS)/ifs.v)" \
   "set view_parasitics $(abspath $(VIEWS)/ifs_$(2).spef)" "set view_sdc $(abspath $(1))" "set view_mode $(3)" \
-  "set view_corner $(2)" "set view_report $(abspath $(4)).view.txt" "source $(CURDIR)/flow/check_view_sdc.tcl" \
+  "set view_corner $(2)" "set view_report $(abspath $(4)).view.txt" "set view_timer_settings {$(IFS_TIMER_SETTINGS)}" \
+  "source $(CURDIR)/flow/check_view_sdc.tcl" \
   >$(4).tcl
 endef
 
 $(VIEW_CHECK)/%.txt: $(VIEWS)/ifs_%.sdc $(VIEWS)/ifs.v $(LAYOUT)/6_final.odb flow/check_view_sdc.tcl \
-  flow/report_mode_slack.tcl scripts/compare_slack.py
+  flow/report_mode_slack.tcl scripts/compare_slack.py $(IFS_TIMER_SETTINGS)
 	mkdir -p $(VIEW_CHECK)
 	IFS_IN=$(LAYOUT)/6_final.odb IFS_SDC=constraints/$(call view_mode,$*).sdc IFS_MODE=$(call view_mode,$*) \
 	  IFS_CORNER=$(call view_corner,$*) IFS_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" \
@@ -318,7 +342,9 @@ views-check-fail: $(VIEWS)/ifs.v $(VIEWS)/ifs_slow.spef $(VIEWS)/ifs_func_fast.s
 # the hand-off views and the full sign-off run; then the ECO of release 1.1 on that layout, with the same
 # checks on its layout, its views, the equivalence of its netlist with the patched RTL and its own sign-off
 # run; then release 1.2, the 1.2 GHz grade of release 1.1, laid out anew with the same checks, views and its own
-# sign-off run. Checks that fail are reported and the rest still run; the target fails at the end if any did.
+# sign-off run; then release 1.3, release 1.2 with spare cells, with the spare check, the same checks, the
+# hand-off package held to its manifest and its own sign-off run. Checks that fail are reported and the rest
+# still run; the target fails at the end if any did.
 RELEASE_TARGETS := own-checks own-checks-fail scan-shift-final views views-check-fail signoff-run
 ECO_TARGETS := eco-bench-fail eco-final eco-checks eco-checks-fail eco-own-checks eco-scan-shift eco-equivalence \
   eco-equivalence-fail eco-views eco-signoff-run
@@ -326,7 +352,7 @@ ECO_TARGETS := eco-bench-fail eco-final eco-checks eco-checks-fail eco-own-check
 .PHONY: signoff signoff-run scan-shift-final
 signoff: final
 	@failed=""; \
-	for target in $(RELEASE_TARGETS) $(ECO_TARGETS) $(GRADE_TARGETS); do \
+	for target in $(RELEASE_TARGETS) $(ECO_TARGETS) $(GRADE_TARGETS) $(SPARES_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -365,15 +391,17 @@ ci-place: $(BUILD)/gp.def
 equivalence: $(BUILD)/gp.v
 	$(call equivalence,$(realpath $(BUILD))/gp.v,$(realpath $(BUILD))/equivalence,$(RTL_FILES),$(SYNTH_DIR))
 
-# The netlist of the final layout, against the RTL.
+# The netlist of the final layout, against the RTL. A layout made from another layout's database takes the
+# synthesis stages that guide the proof from that layout's build (STAGES_DIR).
+STAGES_DIR ?= $(SYNTH_DIR)
 .PHONY: final-equivalence
 final-equivalence: $(BUILD)/final.v
-	$(call equivalence,$(realpath $(BUILD))/final.v,$(realpath $(BUILD))/equivalence_final,$(RTL_FILES),$(SYNTH_DIR))
+	$(call equivalence,$(realpath $(BUILD))/final.v,$(realpath $(BUILD))/equivalence_final,$(RTL_FILES),$(STAGES_DIR))
 
 # The same proof on a copy with one known fault must fail (EQUIVALENCE OF A FAULTED COPY, below).
 .PHONY: final-equivalence-fail
 final-equivalence-fail: $(BUILD)/final.v scripts/plant_fault.py
-	$(call equivalence_fault,$(realpath $(BUILD))/final.v,$(realpath $(BUILD))/equivalence_fault,$(RTL_FILES),$(SYNTH_DIR))
+	$(call equivalence_fault,$(realpath $(BUILD))/final.v,$(realpath $(BUILD))/equivalence_fault,$(RTL_FILES),$(STAGES_DIR))
 
 $(BUILD)/final.v: $(RESULTS)/6_final.odb flow/write_verilog.tcl
 	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/write_verilog.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
@@ -390,13 +418,27 @@ clean:
 SCAN_DIR := $(BUILD)/scan
 SCAN_REPORT := $(ORFS_WORK)/reports/asap7/$(TOP)/base/scan_chains.txt
 SCAN_SEED ?= 1
-
-.PHONY: scan-shift
-scan-shift: $(SCAN_DIR)/placed.v scripts/scan_shift.py tb/ifs_scan_tb.sv
-	python3 scripts/scan_shift.py --netlist $< --report $(SCAN_REPORT) --liberty $(PNR_LIBS) \
+# Spare scan flops that stay off the chains, with clock, scan enable and scan input tied low
+SCAN_OFF_CHAIN ?=
+SCAN_TRACE = python3 scripts/scan_shift.py --report $(SCAN_REPORT) --liberty $(PNR_LIBS) \
 	  --macro-liberty $(MACRO_LIBS) --cells $(wildcard tb/cells/*.sv) --models $(wildcard tb/models/*.sv) \
-	  --testbench tb/ifs_scan_tb.sv --out $(SCAN_DIR)
+	  --testbench tb/ifs_scan_tb.sv
+
+.PHONY: scan-shift scan-shift-spares-fail
+scan-shift: $(SCAN_DIR)/placed.v scripts/scan_shift.py tb/ifs_scan_tb.sv
+	$(SCAN_TRACE) --netlist $< --out $(SCAN_DIR) --off-chain '$(SCAN_OFF_CHAIN)'
 	$(call scan_shift_sim,$(SCAN_DIR),$(SCAN_SEED))
+
+# The trace is seen to fail on the spare flops: without the pattern they are flops on no chain, and one whose
+# scan enable comes from the port is not a spare.
+scan-shift-spares-fail: $(SCAN_DIR)/placed.v scripts/scan_shift.py
+	mkdir -p $(SCAN_DIR)/bad
+	! $(SCAN_TRACE) --netlist $< --out $(SCAN_DIR)/bad/trace >$(SCAN_DIR)/bad/unlisted.txt
+	grep '^ERROR .* scan flops on no chain, for example spare_' $(SCAN_DIR)/bad/unlisted.txt
+	sed '/ spare_0_15 (/,/;/s/\.SE([^)]*)/.SE(scan_en)/' $< >$(SCAN_DIR)/bad/enable.v
+	! $(SCAN_TRACE) --netlist $(SCAN_DIR)/bad/enable.v --out $(SCAN_DIR)/bad/trace --off-chain '$(SCAN_OFF_CHAIN)' \
+	  >$(SCAN_DIR)/bad/enable.txt
+	grep '^ERROR spare scan flop spare_0_15: SE from scan_en' $(SCAN_DIR)/bad/enable.txt
 
 SCAN_ODB ?= $(RESULTS)/3_place.odb
 $(SCAN_DIR)/placed.v: $(SCAN_ODB) flow/write_verilog.tcl
@@ -454,18 +496,25 @@ activity-fail-%:
 # The landing check: function and coverage, model, reset states, the activity checks, the flow through
 # global placement with its checks, the scan shift, and the flow on to the GDS with the own checks of the
 # tree and the routed design and the hand-off views with their check; then release 1.1's bench on its
-# patched RTL and on release 1.0's, and its ECO with the checks of its layout; and the 1.2 GHz grade to its GDS
-# with its own checks, scan shift and equivalence.
+# patched RTL and on release 1.0's, and its ECO with the checks of its layout; the 1.2 GHz grade to its GDS
+# with its own checks, scan shift and equivalence; and release 1.3's spares with their check, the same
+# checks and the package held to its manifest.
 ci: function model-test reset-x activity activity-fail ci-place scan-shift route-checks eco-bench eco-bench-fail \
-  eco-route grade-route
+  eco-route grade-route spares-route
 
-.PHONY: route-checks eco-route grade-route
+.PHONY: route-checks eco-route grade-route spares-route
 route-checks: final
 	$(MAKE) --no-print-directory own-checks own-checks-fail views views-check-fail
 
 # The 1.2 GHz grade, laid out anew, with its own checks, scan shift and equivalence.
 grade-route: eco-src
 	$(MAKE) --no-print-directory grade-final grade-own-checks grade-scan-shift grade-equivalence
+
+# Release 1.3's spares in release 1.2's layout, with the spare check, the own checks, scan shift,
+# equivalence and the package against its manifest.
+spares-route: eco-src
+	$(MAKE) --no-print-directory spares-final spares-check spares-check-fail spares-own-checks spares-scan-shift \
+	  spares-equivalence package-check
 
 # The ECO of release 1.1 on the routed layout, with its configuration's checks and its own routed checks.
 eco-route: final
@@ -683,6 +732,29 @@ $(PATHS_DIR)/eco1_flow_%.txt: $(ECO_RESULTS)/6_final.odb flow/report_paths.tcl s
 	  >$@.tmp && mv $@.tmp $@
 	head -14 $@
 
+# TWO TIMERS
+# The arcs of the worst horizontal filter product of release 1.1 at the grade's period, on the wires of
+# release 1.1's sign-off run: in the flow's timer as the layout repairs with it, in the flow's timer with the
+# settings of the views, and in sign-off's timer.
+ARCS_INSTANCES := _65070_ _65105_ _65116_ _65117_ _65168_ _65146_ _65147_ _69497_ _69511_
+ARCS_RUN = IFS_SDC=constraints/func.sdc IFS_CLK_PERIOD=$(PATHS_PERIOD) IFS_PARASITICS=$(PATHS_SPEF) \
+  IFS_ENDPOINT='u_hfilt.product_q[3][0][18]$$_DFF_P_/D' IFS_INSTANCES='$(ARCS_INSTANCES)' IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)"
+
+.PHONY: timers-arcs
+timers-arcs: $(PATHS_DIR)/arcs_flow.txt $(PATHS_DIR)/arcs_flow_views.txt $(PATHS_DIR)/arcs_signoff.txt
+	grep -h -e '^timer' -e '^wns' -e '^path' $^
+
+$(PATHS_DIR)/arcs_flow.txt $(PATHS_DIR)/arcs_flow_views.txt: $(PATHS_DIR)/arcs_%.txt: $(ECO_RESULTS)/6_final.odb \
+  $(PATHS_SPEF) flow/report_arcs.tcl $(IFS_TIMER_SETTINGS)
+	mkdir -p $(PATHS_DIR)
+	IFS_IN=$< IFS_OUT=$@ $(ARCS_RUN) IFS_TIMER_SETTINGS=$(if $(findstring views,$*),$(IFS_TIMER_SETTINGS)) \
+	  $(PNR_RUN) flow/report_arcs.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+$(PATHS_DIR)/arcs_signoff.txt: $(ECO_RESULTS)/6_final.def $(PATHS_SPEF) flow/report_arcs.tcl
+	mkdir -p $(PATHS_DIR)
+	IFS_DEF=$< IFS_LEFS="$(PNR_LEFS)" IFS_OUT=$@ $(ARCS_RUN) IFS_TIMER_SETTINGS= \
+	  $(STA_RUN) flow/report_arcs.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
 # RELEASE 1.2: THE 1.2 GHZ SPEED GRADE OF RELEASE 1.1
 # Release 1.1's RTL (the patched copy) through the same flow, floorplan generator and scripts, with the grade's
 # settings (flow/grade_1g2.mk: its period, which reaches every constraint file as IFS_CLK_PERIOD, and what its
@@ -739,3 +811,133 @@ grade-signoff-run: $(GRADE_SRC)/design.json
 
 GRADE_TARGETS := grade-final grade-own-checks grade-scan-shift grade-equivalence grade-equivalence-fail grade-views \
   grade-signoff-run
+
+# RELEASE 1.3: SPARE CELLS IN RELEASE 1.2
+# Release 1.2's routed database with groups of spare cells in its free sites, through the same ECO, fill and
+# final stages in a build folder of its own, at the grade's period (flow/spares_1g2.mk). The layout keeps
+# release 1.2's floorplan, synthesis and scan chains, which the checks read from the grade's folder.
+SPARES_SETTINGS := flow/spares_1g2.mk
+SPARES := build/spares
+SPARES_FLOW := $(SPARES)/flow
+SPARES_RESULTS := $(CURDIR)/$(SPARES_FLOW)/results/asap7/$(TOP)/base
+SPARES_REPORTS := $(CURDIR)/$(SPARES_FLOW)/reports/asap7/$(TOP)/base
+SPARES_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARES_FLOW) DIGESTS=$(SPARES)/digest RTL_LIST=$(ECO_SRC)/rtl/files.f \
+  GRADE_SETTINGS=$(SPARES_SETTINGS) FLOORPLAN_DIR=$(GRADE_FLOW)/floorplan STAGES_DIR=$(GRADE_FLOW)/synth \
+  SCAN_REPORT=$(CURDIR)/$(GRADE_FLOW)/reports/asap7/$(TOP)/base/scan_chains.txt SCAN_OFF_CHAIN='spare_*'
+
+.PHONY: spares-final spares-own-checks spares-scan-shift spares-equivalence spares-equivalence-fail spares-picture \
+  spares-views spares-signoff-run
+spares-final: grade-final
+	$(SPARES_MAKE) final
+
+spares-own-checks: $(ECO_SRC)/design.json
+	$(SPARES_MAKE) CHECK_DIR=$(SPARES)/checks $(SPARES)/checks/clock_final.txt $(SPARES)/checks/clock_final_fast.txt \
+	  loops-check final-check
+
+spares-scan-shift: $(ECO_SRC)/design.json
+	$(SPARES_MAKE) scan-shift-final
+	$(SPARES_MAKE) SCAN_DIR=$(SPARES_FLOW)/scan_final SCAN_ODB=$(SPARES_RESULTS)/6_final.odb scan-shift-spares-fail
+
+spares-equivalence: $(ECO_SRC)/design.json
+	$(SPARES_MAKE) final-equivalence
+
+spares-equivalence-fail: $(ECO_SRC)/design.json
+	$(SPARES_MAKE) final-equivalence-fail
+
+# The spare layout's cells by unit, each spare cell and tie on a white square.
+spares-picture: $(SPARES_RESULTS)/6_final.def scripts/draw_layout.py
+	python3 scripts/draw_layout.py --def $< --lef $(PNR_LEFS) --mark '^spare_' --scale 4 --out doc/img/spares.png
+
+spares-views: $(ECO_SRC)/design.json
+	$(SPARES_MAKE) VIEWS=$(SPARES)/views VIEW_CHECK=$(SPARES)/view-check views
+
+spares-signoff-run: $(GRADE_SRC)/design.json package
+	$(SPARES_MAKE) final
+	signoff run signoff/ifs_spares.toml --out build/signoff/ifs_spares
+
+SPARES_TARGETS := spares-final spares-check spares-check-fail spares-map spares-own-checks spares-scan-shift \
+  spares-equivalence spares-equivalence-fail package-check package-check-fail spares-signoff-run
+
+# SPARE CHECK
+# Groups, ties, open outputs, dont_touch and reach of the spare layout against flow/spares.txt, and the
+# check seen to fail on five bad inputs: a group without one of its cells, a spare input on a logic net, a
+# spare output on a logic net, a spare that lost dont_touch, and a table whose reach no grid can give.
+SPARE_TABLE_FILE := $(shell sed -n 's/^export SPARE_TABLE := //p' $(SPARES_SETTINGS))
+SPARES_CHECK = python3 scripts/check_spares.py --lef $(PNR_LEFS)
+SPARES_STATES := $(SPARES)/checks/spare_states.txt
+SPARES_BAD := $(SPARES)/checks/bad
+
+.PHONY: spares-check spares-check-fail
+$(SPARES_STATES): $(SPARES_RESULTS)/6_final.odb flow/report_spares.tcl
+	mkdir -p $(dir $@)
+	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/report_spares.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+spares-check: $(SPARES_RESULTS)/6_final.def $(SPARES_STATES) scripts/check_spares.py
+	$(SPARES_CHECK) --def $< --table $(SPARE_TABLE_FILE) --states $(SPARES_STATES) | tee $(SPARES)/checks/spares.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+spares-check-fail: $(SPARES_RESULTS)/6_final.def $(SPARES_STATES) scripts/check_spares.py scripts/plant_spare_fault.py
+	mkdir -p $(SPARES_BAD)
+	for fault in missing input output; do \
+	  python3 scripts/plant_spare_fault.py --fault $$fault $< $(SPARES_BAD)/$$fault.def || exit 1; \
+	  ! $(SPARES_CHECK) --def $(SPARES_BAD)/$$fault.def --table $(SPARE_TABLE_FILE) --states $(SPARES_STATES) \
+	    >$(SPARES_BAD)/$$fault.txt || exit 1; \
+	done
+	sed 's/^cell spare_3_0 1 /cell spare_3_0 0 /' $(SPARES_STATES) >$(SPARES_BAD)/states.txt
+	! $(SPARES_CHECK) --def $< --table $(SPARE_TABLE_FILE) --states $(SPARES_BAD)/states.txt >$(SPARES_BAD)/dont_touch.txt
+	sed 's/^reach .*/reach 10.0/' $(SPARE_TABLE_FILE) >$(SPARES_BAD)/table.txt
+	! $(SPARES_CHECK) --def $< --table $(SPARES_BAD)/table.txt --states $(SPARES_STATES) >$(SPARES_BAD)/reach.txt
+	grep '^FAIL: group 0 lacks spare_0_0 ' $(SPARES_BAD)/missing.txt
+	grep '^FAIL: spare_1_0/A1 is on net .*not by a tie cell' $(SPARES_BAD)/input.txt
+	grep '^FAIL: spare_2_0/Y drives net ' $(SPARES_BAD)/output.txt
+	grep '^FAIL: spare_3_0 has lost dont_touch' $(SPARES_BAD)/dont_touch.txt
+	grep '^FAIL: register .* over the reach of 10.0 um' $(SPARES_BAD)/reach.txt
+
+# Release 1.1's functional ECO, the one record of a late fix of this block, mapped onto the spares: each
+# added cell at its offset from the nearest rewired register, taken to that register's place here.
+.PHONY: spares-map
+spares-map: $(SPARES_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --record $(ECO_REPORTS)/eco1.txt --record-def $(ECO_RESULTS)/6_final.def --def $< \
+	  --lef $(PNR_LEFS) --table $(SPARE_TABLE_FILE) | tee $(SPARES)/checks/eco1_map.txt
+
+# HAND-OFF PACKAGE OF RELEASE 1.3
+# GDS, netlist and SPEF stay under build/ and are held to the committed manifest; the LEF abstract, the SDC
+# and the Liberty model of each mode and corner are small enough to commit in handoff/, compressed where
+# that helps, and sign-off compares them with the copies rebuilt here ([[rebuilt]] in
+# signoff/ifs_spares.toml). make package-manifest renews the manifest and the committed copies.
+PACKAGE := handoff
+PACKAGE_BUILD := $(SPARES)/package
+SPARES_VIEWS := $(SPARES)/views
+PACKAGE_COPIES := ifs.lef.gz $(foreach pair,$(VIEW_PAIRS),ifs_$(pair).sdc ifs_$(pair).lib.gz)
+PACKAGE_VIEWS := ifs.gds ifs.v $(foreach corner,$(VIEW_CORNERS),ifs_$(corner).spef)
+PACKAGE_MANIFEST := $(PACKAGE)/manifest.tsv
+
+.PHONY: package package-manifest package-check package-check-fail
+package: spares-views
+	$(MAKE) --no-print-directory $(addprefix $(PACKAGE_BUILD)/,$(PACKAGE_COPIES))
+
+$(PACKAGE_BUILD)/%.gz: $(SPARES_VIEWS)/% scripts/package.py
+	mkdir -p $(dir $@)
+	python3 scripts/package.py copy $< $@
+
+$(PACKAGE_BUILD)/%.sdc: $(SPARES_VIEWS)/%.sdc scripts/package.py
+	mkdir -p $(dir $@)
+	python3 scripts/package.py copy $< $@
+
+package-manifest: package
+	mkdir -p $(PACKAGE)
+	cp $(addprefix $(PACKAGE_BUILD)/,$(PACKAGE_COPIES)) $(PACKAGE)/
+	python3 scripts/package.py manifest --release 1.3 --out $(PACKAGE_MANIFEST) \
+	  $(foreach file,$(PACKAGE_VIEWS),spares-views=$(SPARES_VIEWS)/$(file)) \
+	  $(foreach file,$(PACKAGE_COPIES),package=$(PACKAGE_BUILD)/$(file))
+
+package-check: package
+	python3 scripts/package.py compare --manifest $(PACKAGE_MANIFEST)
+
+# The comparison is seen to fail on a netlist with one character changed.
+package-check-fail: package
+	mkdir -p $(PACKAGE_BUILD)/bad
+	sed '0,/^module ifs /s//module ifz /' $(SPARES_VIEWS)/ifs.v >$(PACKAGE_BUILD)/bad/ifs.v
+	sed 's|^$(SPARES_VIEWS)/ifs.v\t|$(PACKAGE_BUILD)/bad/ifs.v\t|' $(PACKAGE_MANIFEST) >$(PACKAGE_BUILD)/bad/manifest.tsv
+	! python3 scripts/package.py compare --manifest $(PACKAGE_BUILD)/bad/manifest.tsv >$(PACKAGE_BUILD)/bad/compare.txt
+	grep '^FAIL $(PACKAGE_BUILD)/bad/ifs.v: content md5' $(PACKAGE_BUILD)/bad/compare.txt

@@ -23,6 +23,8 @@ foreach line $lines {
 }
 
 # TIMING
+# The session that writes this script names the timer settings that sign-off's timing needs, if any.
+if {[info exists view_timer_settings] && $view_timer_settings ne ""} { source $view_timer_settings }
 foreach lib $view_liberty { read_liberty $lib }
 read_verilog $view_netlist
 link_design ifs

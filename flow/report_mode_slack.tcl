@@ -1,3 +1,7 @@
+# TIMER
+# Settings that make the router's timer time as sign-off's does (IFS_TIMER_SETTINGS, from the Makefile).
+if {[info exists ::env(IFS_TIMER_SETTINGS)] && $::env(IFS_TIMER_SETTINGS) ne ""} { source $::env(IFS_TIMER_SETTINGS) }
+
 foreach lib $::env(IFS_LIBS) { read_liberty $lib }
 read_db $::env(IFS_IN)
 

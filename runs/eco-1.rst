@@ -113,7 +113,7 @@ ps), from the changed wires beside its leaves.
 The scan shift through the 16 chains of the ECO's netlist passed with the
 memories unchanged (``make eco-scan-shift``), the views of 1.1 were written
 and their six SDCs checked (``make eco-views``), and the equivalence check
-proved the ECO's netlist equal to the patched RTL (EQUIVALENT, eqcheck's
+proved the ECO's netlist equal to the patched RTL (EQUIVALENT, the checker's
 certificate accepted). Run on release 1.0's routed netlist against the
 patched RTL, the same check fails (``make eco-equivalence-fail``): it ends
 INCONCLUSIVE after its 600 s budget, finding no relation between the

@@ -28,6 +28,7 @@ MACRO_EDGE = (230, 230, 255)
 BACKGROUND = (20, 20, 20)
 CORE_EDGE = (120, 120, 120)
 PIN = (255, 255, 0)
+MARK = (255, 255, 255)
 
 
 def lef_sizes(paths):
@@ -93,6 +94,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--scale", type=float, default=3.0, help="pixels per um")
+    parser.add_argument("--mark", help="regular expression of instance names drawn in white, each on a 1.5 um square")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -124,6 +126,11 @@ def main():
         if master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         fill(x, y, x + w, y + h, UNIT_COLOURS.get(unit_of(name), OTHER))
+    if args.mark:
+        marked = [(x, y) for name, master, x, y, orient in cells if re.match(args.mark, name)]
+        for x, y in marked:
+            fill(x - 0.75, y - 0.75, x + 0.75, y + 0.75, MARK)
+        print(f"{len(marked)} instances marked")
     for x, y, w, h in macros:
         fill(x, y, x + w, y + h, MACRO_EDGE)
         fill(x + 1, y + 1, x + w - 1, y + h - 1, MACRO)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import gzip
 import os
 import re
@@ -230,7 +231,7 @@ class Netlist:
         return sinks
 
 
-def trace_chains(netlist):
+def trace_chains(netlist, off_chain):
     chains = []
     errors = []
     placed = {}
@@ -282,7 +283,16 @@ def trace_chains(netlist):
         chains.append({"flops": flops, "inverted": inverted, "clock": clock})
 
     flops = [inst for inst in netlist.instances if netlist.cell(inst) and netlist.cell(inst).scan_flop()]
-    missing = [inst.name for inst in flops if inst.name not in placed]
+    missing = [inst.name for inst in flops if inst.name not in placed and not fnmatch.fnmatch(inst.name, off_chain)]
+    # Spare flip-flops may stay off the chains, but only with clock, scan enable and scan input held low.
+    spares = [inst for inst in flops if inst.name not in placed and fnmatch.fnmatch(inst.name, off_chain)]
+    for inst in spares:
+        for pin in ("CLK", "SE", "SI"):
+            source = netlist.source(netlist.net(inst, pin))[0]
+            if not source or not source.startswith("TIELO"):
+                errors.append(f"spare scan flop {inst.name}: {pin} from {source}, not from a tie-low cell")
+    if spares:
+        print(f"{len(spares)} spare scan flops off the chains, clock, SE and SI tied low")
     if missing:
         errors.append(f"{len(missing)} scan flops on no chain, for example {missing[0]}")
     plain = [inst.name for inst in netlist.instances
@@ -411,6 +421,7 @@ def main():
     parser.add_argument("--models", nargs="*", default=[], help="macro models")
     parser.add_argument("--testbench", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--off-chain", default="", help="name pattern of spare scan flops that stay off the chains")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     for name in ("files.f", "ifs_scan_chains_pkg.sv", "cells.v", "clock_gates.sv", "chains.txt"):
@@ -425,7 +436,7 @@ def main():
     print(f"{args.netlist}: {len(netlist.instances)} instances of {len(masters)} cells")
 
     # CHAINS
-    chains, errors = trace_chains(netlist)
+    chains, errors = trace_chains(netlist, args.off_chain)
     errors += compare_report(chains, read_report(args.report))
     write_order(chains, os.path.join(args.out, "chains.txt"))
     if errors:
