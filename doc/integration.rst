@@ -8,6 +8,52 @@ Figures come from the routed run ``route-3`` and its sign-off run
 release record ``runs/release-1.0.rst`` repeats them for the released
 commit.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with 53 groups of spare cells in its free
+sites (``runs/spares-1.rst``), for fixes made on the metal masks alone. It
+replaces release 1.2 as the 1.2 GHz part and differs from it in these
+points.
+
+- Nothing at the boundary moved, and neither did any of release 1.2's
+  cells or its clock tree. Sign-off's frozen check, run against release
+  1.2's DEF, found ports, pin shapes, pin order, outline, cell places and
+  the clock tree unchanged, so the pin table and outline below hold. Setup
+  and hold at sign-off are within 0.6 ps of release 1.2's, and the mean
+  clock arrivals of the view SDCs are release 1.2's.
+- The spares: 53 groups on a grid of 18.1 x 13.5 um over the logic rows (12
+  columns by 4 rows in the band below the macros, 5 in the column below the
+  curve table), each of 3 AO221x1, 3 OAI21x1, 2 OR2x2, AO32x1, NAND2x1,
+  NOR2x1, AND2x2, XNOR2x1, INVx1, BUFx2, SDFHx1 and TIEHIx1, with every
+  input on one of the group's three TIELOx1 cells and every output open.
+  That is 1,060 cells (2.3% of the placed cells) and 115 um2. Cells are
+  named ``spare_G_N`` (``G`` the group, ``N`` the place in that list) and
+  ``spare_G_tie_N``, tie nets ``spare_G_low_N``; every spare is
+  ``dont_touch`` and fixed. The spare flip-flops are on no scan chain.
+  ``make spares-check`` lists each group with its place.
+- The views are written from the spare layout with the router's timer set
+  as sign-off's (``tools/timer.tcl``), so the Liberty models follow
+  sign-off's timing of multi-input cells. Release 1.2's functional SS model,
+  rewritten with that setting, differs from the one written before it in
+  1,444 of its 26,493 lines, by -11.4 to +6.6 ps in setup, hold and minimum
+  period figures.
+- Power on the workload and IR drop are release 1.2's (83.7 mW at TT,
+  0.97% per rail); the spares hold their inputs low and draw only leakage.
+
+Package
+~~~~~~~
+
+Release 1.3 is handed over as a package described by ``handoff/manifest.tsv``
+(each file with its size, MD5 and the make target that writes it). The LEF
+abstract and the SDC and Liberty model of each mode and corner are
+committed in ``handoff/`` (LEF and Liberty compressed), each equal to the
+copy rebuilt from the layout (``[[rebuilt]]`` in
+``signoff/ifs_spares.toml``). The GDS, the routed netlist and the SPEF
+files stay under ``build/spares/views`` (``make spares-views``), and ``make
+package-check`` holds them to the manifest; for the GDS the MD5 compared
+leaves out the time stamps that the stream writer records.
+
 Release 1.2
 -----------
 

@@ -716,6 +716,12 @@ the data, from west to east:
 
 The ring node, its crossing and the registers lie along the south edge.
 
+From release 1.3 the logic rows also hold groups of spare cells on a
+regular grid, for fixes made on the metal masks alone. Every register lies
+within 25 um (Manhattan) of a group, and no group comes within 5 um of the
+designed clock trunk and H-tree buffers. The mix and grid are those of
+``flow/spares.txt``, derived in ``runs/spares-1.rst``.
+
 Pins
 ~~~~
 

@@ -23,6 +23,7 @@ g2 (price of speed)           9eef265  placement  -28.5     -140      +5.0      
 g3 (scan ports), pins moved   9eef265  sign-off   +28.7     0         +12.3     not read   0      44,237   6,539
 g4, signoff-4                 9eef265  sign-off   +34.0     0         +10.4     1, free    0      44,157   6,588
 release-1.2                   4d3b6a2  sign-off   +34.0     0         +10.4     1, free    0      44,157   6,588
+s1 (spares), signoff-s1       bc5f381  sign-off   +34.0     0         +10.4     not read   0      45,217   6,704
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
 From route-1 on, WNS and hold are sign-off's (extracted, propagated
@@ -40,7 +41,8 @@ outline and the ECO stage, with its sign-off run), ``release-1.0.rst``
 ``grade-1g2.rst`` (release 1.2, the 1.2 GHz grade: its path plan and runs g1
 to g4; g1 to g3 were made on the working tree with the settings each names,
 which commit ``9eef265`` holds in their final form, and their timing is at
-833.3 ps). In
+833.3 ps), ``spares-1.rst`` (release 1.3, spare cells in release 1.2's
+routed database, with the two timers and the hand-off package). In
 route-3, overflow counts the edges over the derated capacity, each with free
 tracks; the ECO runs route their touched nets incrementally and report no
 overflow figure.

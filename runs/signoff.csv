@@ -47,3 +47,19 @@ ifs_eco1,setup_slack_ns,0.093445
 ifs_eco1,synth_cells,36836
 ifs_eco1,timed_endpoints,28281
 ifs_eco1,wire_length_um,326167
+ifs_spares,bench_cycles_per_pair,1141.6
+ifs_spares,bench_lanes,4
+ifs_spares,cell_area_um2,6703.52
+ifs_spares,core_area_um2,26271.1
+ifs_spares,die_area_um2,32277.1
+ifs_spares,excepted_endpoints,613
+ifs_spares,exceptions,20
+ifs_spares,hold_slack_ns,0.010417
+ifs_spares,max_delays_ns,11
+ifs_spares,pair_cycles_at_4_lanes,1141.6
+ifs_spares,period_ns,0.8333
+ifs_spares,power_mw,83.6692
+ifs_spares,setup_slack_ns,0.033964
+ifs_spares,synth_cells,39087
+ifs_spares,timed_endpoints,28281
+ifs_spares,wire_length_um,333705
