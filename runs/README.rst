@@ -24,6 +24,7 @@ g3 (scan ports), pins moved   9eef265  sign-off   +28.7     0         +12.3     
 g4, signoff-4                 9eef265  sign-off   +34.0     0         +10.4     1, free    0      44,157   6,588
 release-1.2                   4d3b6a2  sign-off   +34.0     0         +10.4     1, free    0      44,157   6,588
 s1 (spares), signoff-s1       bc5f381  sign-off   +34.0     0         +10.4     not read   0      45,217   6,704
+release-1.3                   446c669  sign-off   +34.0     0         +10.4     not read   0      45,217   6,704
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
 From route-1 on, WNS and hold are sign-off's (extracted, propagated

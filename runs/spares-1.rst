@@ -372,3 +372,67 @@ Open
   datapaths.
 - DRC ran on sign-off's draw of the layout, not on the whole die, and the
   views of releases 1.2 and 1.3 have not been timed at a top level.
+
+Release runs
+------------
+
+``make signoff`` from a clean checkout of commit ``446c669``, made beside
+the specification's lock so that sign-off compared it, rebuilt release 1.0
+(final DEF MD5 ``d563b62a...``), release 1.1 (``1fe0c1c6...``), release 1.2
+(``58cebabf...``) and release 1.3 (``1d43334a...``, the same as s1) from
+the RTL, ran every own check, scan shift, equivalence run, failing case,
+view check, the spare check and the package comparison (18 files, 0
+differ), and gave **SIGNOFF PASS** on ``signoff/ifs.toml`` (29 checks),
+``signoff/ifs_eco1.toml`` (30), ``signoff/ifs_1g2.toml`` (30) and
+``signoff/ifs_spares.toml`` (31, the record within 2% of ``signoff-s1``),
+in 80 min 45 s. The lock, which release 1.2's release run could not
+compare, now passed in all four::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    (0 of 34 locked files are missing or changed; 0 pending rows are not on the locked list)
+
+Release 1.3's check lines::
+
+    PASS  rebuilt      13 of 13 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 46 s
+    PASS  grid         7 of 7 items passed, 61 s
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  structure    6 of 6 items passed, 87 s
+    PASS  macros       11 of 11 items passed, 95 s
+    PASS  bench        16 of 16 items passed, 112 s
+    PASS  design       14 of 14 items passed, 127 s
+    PASS  crossings    7 of 7 items passed, 170 s
+    PASS  parasitics   3 of 3 items passed, 220 s
+    PASS  electrical   13 of 13 items passed, 222 s
+    PASS  slack        36 of 36 items passed, 239 s
+    PASS  coverage     3 of 3 items passed, 245 s
+    PASS  corners      11 of 11 items passed, 247 s
+    PASS  equiv        6 of 6 items passed, 256 s
+    PASS  frozen       7 of 7 items passed, 267 s
+    PASS  mutants      2 of 2 items passed, 320 s
+    PASS  routing      6 of 6 items passed, 403 s
+    PASS  lvs          7 of 7 items passed, 405 s
+    PASS  gatesim      24 of 24 items passed, 653 s
+    PASS  power        4 of 4 items passed, 735 s
+    PASS  clocks       16 of 16 items passed, 738 s
+    PASS  constrained  19 of 19 items passed, 738 s
+    PASS  exceptions   3 of 3 items passed, 738 s
+    PASS  sdc          21 of 21 items passed, 739 s
+    PASS  drc          3 of 3 items passed, 809 s
+    PASS  rtl          7 of 7 items passed, 826 s
+    PASS  ir           2 of 2 items passed, 863 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ifs_spares: 31 passed; not applicable: antenna, levels, faults
+
+Its figures equal ``signoff-s1``'s above. ``signoff run
+signoff/ifs_spares.toml --release`` in the same checkout gave **SIGNOFF
+PASS** under the release bars, with nothing open (11 min 39 s). A
+clean-clone CI run with an
+empty HOME passed on the same commit in 24 min 32 s, run beside that
+``make signoff``; CI builds all four releases' layouts, since the spare
+layout starts from release 1.2's.
