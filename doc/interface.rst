@@ -104,7 +104,9 @@ Registers
 address   name           kind  reset      contents
 ========  =============  ====  =========  ===================================
 0x00      ID             R     49465331   constant
-0x01      CTRL           RW    00000001   bit 0: abandon enable
+0x01      CTRL           RW    00000001   bit 0: abandon enable; bit 1:
+                                          single-filter search (from
+                                          release 1.4)
 0x02      COUNT          R     00000000   bits 15:0 results delivered, bits
                                           31:16 results delivered with err,
                                           each wrapping
@@ -125,6 +127,20 @@ TABLE_INDEX, clears the staging bit and increments TABLE_INDEX (wrapping from
 127 to 0); its response is sent once the word is in the table. Without the
 staging bit, TABLE_HIGH is answered with status 3 and changes nothing. A core
 reset clears the staging bit.
+
+CTRL bit 1 (release 1.4) selects the single-filter search, which visits
+pairs 0, 4 and 8 only (ENTRESOL-IFS specification, section Single-filter
+search); releases 1.0 to 1.3 read it as zero and ignore writes to it. A
+CTRL write never waits. The new bits hold from the clock edge that ends the
+cycle in which the write is accepted, before its response is sent. The
+sequencer takes bit 1 when it starts a block, and the block keeps that
+search to its result: every block started after the edge uses the new
+value, and a block already started finishes with the old one. No write,
+at any time, mixes the two searches within a block or stops the unit. A
+descriptor that is queued but not yet started when the write is accepted is
+searched the new way, so a host that switches the search at a given
+descriptor writes CTRL once the last descriptor of the old search has been
+started, for example once that block's result has arrived.
 
 A table write to band b (TABLE_INDEX bit 6) waits while any block with that
 band is between its start by the sequencer and the push of its result, and

@@ -152,6 +152,49 @@ error flag is the same bit for bit as in release 1.0. Release 1.0 left the
 pair and cost of an errored block unspecified: they came from whatever the
 buffers held.
 
+Single-filter search
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4, CTRL bit 1 (``single_filter``, reset 0) selects a search
+for sequences whose header clears ``enable_dual_filter`` (AV1 Bitstream and
+Decoding Process Specification, the sequence header semantics and the inter
+block mode info syntax). Such a sequence codes one filter per block for both
+directions, so only the pairs with h equal to v can be coded. A block
+searched with the bit set visits three pairs in three slots of their own:
+
+====  ===========================  ==========================================
+slot  pair                         note
+====  ===========================  ==========================================
+5     (0, 0), index 0              never abandoned
+6     (1, 1), index 4
+7     (2, 2), index 8
+====  ===========================  ==========================================
+
+The pairs are abandoned by the rule above, and the chosen pair is the one
+with the least cost of the three, ties to the lower index. There is no h*
+and so no wait: slot 6 follows slot 5 at once, and slot 7 follows slot 6.
+An errored block reports pair 0 and cost 2^43 - 1, as in the two-filter
+search. With the bit clear, every result and cycle count is release 1.3's,
+bit for bit.
+
+The sequencer takes the bit when it starts a block, in the cycle in which
+it raises ``blk_start``, and the block carries it to the end as the slot
+code of its pair tag: slots 0 to 4 for the two-filter search and 5 to 7 for
+this one. The curve and cost units read the search from the tag, so no
+block can mix the two searches. A CTRL write therefore never waits: it
+changes the bit at the clock edge that ends the cycle in which the register
+unit accepts it, before its response leaves, and every block started after
+that edge, and no block started before it, takes the new value. This rule
+was chosen over holding the write until no block is in flight, as a table
+write waits for its band, for three reasons. The register port keeps its
+response time (a wait could last two 64x64 blocks, about 11,400 cycles).
+The slot field of the tag already has the three unused codes, so the search
+needs no register beyond the CTRL bit, which matters because release 1.4 is
+made in spare cells. And a block's search is then fixed with its other
+parameters at its start.
+
+The reference model computes the three pairs in full.
+
 Stream framing and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -200,6 +243,13 @@ the sequencer.
 
 The throughput figure is the steady-state cycles per pair of 64x64 blocks
 back to back with no abandonment: ``(5*1136 + Lh) / 5``.
+
+In the single-filter search (release 1.4) slots 5, 6 and 7 are issued back
+to back, and the next block's first slot follows slot 7 at once on the same
+conditions. A block without abandonment takes ``3*P`` cycles, and the
+single-filter throughput figure is ``3*1136 / 3 = 1136`` cycles per pair
+of 64x64 blocks back to back, which the frame loader keeps up with (a
+64x64 frame is 938 beats).
 
 Abort budget
 ~~~~~~~~~~~~
