@@ -121,7 +121,23 @@ ROUTE_ECO = IFS_RESULTS=$(RESULTS) IFS_REPORTS=$(FLOW_REPORTS) IFS_SDC=$(FLOW_SD
 	  IFS_DONT_USE="$(PNR_DONT_USE)" $(PNR_RUN) flow/eco.tcl >$(LOGS)/5_2_eco.log 2>&1 || \
 	  (tail -30 $(LOGS)/5_2_eco.log; exit 1)
 
-ifndef SPARE_START
+ifdef ECO2_START
+# METAL-ONLY ECO
+# A layout made in spare cells starts from the routed database in ECO2_START: flow/eco2.tcl rewires the
+# spares and pins that ECO2_TABLE lists and routes the touched nets. The fill and
+# every cell stay, so the flow's repair and fill stages do not run.
+$(RESULTS)/5_route.odb: $(ECO2_START) $(call digest,eco2,$(ECO2_TABLE) flow/eco2.tcl flow/grt_pre.tcl flow/set_rc.tcl \
+  $(FLOW_INPUTS))
+	mkdir -p $(RESULTS) $(FLOW_REPORTS) $(LOGS)
+	cp $(dir $(ECO2_START))5_1_grt.sdc $(RESULTS)/
+	IFS_START=$(ECO2_START) IFS_ECO_TABLE=$(ECO2_TABLE) IFS_RESULTS=$(RESULTS) IFS_REPORTS=$(FLOW_REPORTS) \
+	  IFS_SDC=$(FLOW_SDC) IFS_ROOT=$(CURDIR) IFS_PLATFORM=$(ASAP7) \
+	  PLATFORM_DIR=$(ASAP7) IFS_SLOW_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" IFS_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 $(PNR_RUN) flow/eco2.tcl \
+	  >$(LOGS)/5_2_eco2.log 2>&1 || (tail -30 $(LOGS)/5_2_eco2.log; exit 1)
+	sed -n '3,8p' $(FLOW_REPORTS)/eco2.txt
+	$(ORFS) do-5_route do-5_route.sdc
+else ifndef SPARE_START
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call digest,eco,flow/eco.tcl flow/set_rc.tcl)
 	$(ORFS) do-5_2_route
 	$(ROUTE_ECO)
@@ -349,10 +365,14 @@ RELEASE_TARGETS := own-checks own-checks-fail scan-shift-final views views-check
 ECO_TARGETS := eco-bench-fail eco-final eco-checks eco-checks-fail eco-own-checks eco-scan-shift eco-equivalence \
   eco-equivalence-fail eco-views eco-signoff-run
 
+ECO2_TARGETS = eco2-bench eco2-bench-fail eco2-final eco2-map-check eco2-spares-check eco2-spares-check-fail \
+  eco2-layers eco2-layers-fail eco2-own-checks eco2-scan-shift eco2-equivalence eco2-equivalence-fail \
+  package-check-1.4 package-check-fail-1.4 eco2-signoff-run
+
 .PHONY: signoff signoff-run scan-shift-final
 signoff: final
 	@failed=""; \
-	for target in $(RELEASE_TARGETS) $(ECO_TARGETS) $(GRADE_TARGETS) $(SPARES_TARGETS); do \
+	for target in $(RELEASE_TARGETS) $(ECO_TARGETS) $(GRADE_TARGETS) $(SPARES_TARGETS) $(ECO2_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -494,13 +514,18 @@ activity-fail-%:
 	@echo "$*: $$(grep -m1 '^ERROR' $(ACTIVITY)/$*/sim.log)"
 
 # The landing check: function and coverage, model, reset states, the activity checks, the flow through
-# global placement with its checks, the scan shift, and the flow on to the GDS with the own checks of the
-# tree and the routed design and the hand-off views with their check; then release 1.1's bench on its
-# patched RTL and on release 1.0's, and its ECO with the checks of its layout; the 1.2 GHz grade to its GDS
-# with its own checks, scan shift and equivalence; and release 1.3's spares with their check, the same
-# checks and the package held to its manifest.
-ci: function model-test reset-x activity activity-fail ci-place scan-shift route-checks eco-bench eco-bench-fail \
-  eco-route grade-route spares-route
+# global placement with its checks and the scan shift; release 1.1's bench on its patched RTL and on release
+# 1.0's; the chain of layouts that release 1.4 starts from (releases 1.0 to 1.3, built but not checked here);
+# and release 1.4 with its bench and failing case, the table, spare and layer checks, the own checks, scan
+# shift, equivalence and package. make signoff runs every check of every release.
+ci: function model-test reset-x activity activity-fail ci-place scan-shift eco-bench eco-bench-fail spares-final \
+  eco2-route
+
+# Release 1.4 on release 1.3's layout, with the checks that its configuration does not make.
+.PHONY: eco2-route
+eco2-route: eco2-src
+	$(MAKE) --no-print-directory eco2-bench eco2-bench-fail eco2-final eco2-map-check eco2-spares-check \
+	  eco2-spares-check-fail eco2-layers eco2-own-checks eco2-scan-shift eco2-equivalence package-check-1.4
 
 .PHONY: route-checks eco-route grade-route spares-route
 route-checks: final
@@ -900,44 +925,216 @@ spares-map: $(SPARES_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def scripts/spa
 	python3 scripts/spare_map.py --record $(ECO_REPORTS)/eco1.txt --record-def $(ECO_RESULTS)/6_final.def --def $< \
 	  --lef $(PNR_LEFS) --table $(SPARE_TABLE_FILE) | tee $(SPARES)/checks/eco1_map.txt
 
-# HAND-OFF PACKAGE OF RELEASE 1.3
-# GDS, netlist and SPEF stay under build/ and are held to the committed manifest; the LEF abstract, the SDC
-# and the Liberty model of each mode and corner are small enough to commit in handoff/, compressed where
-# that helps, and sign-off compares them with the copies rebuilt here ([[rebuilt]] in
-# signoff/ifs_spares.toml). make package-manifest renews the manifest and the committed copies.
-PACKAGE := handoff
-PACKAGE_BUILD := $(SPARES)/package
-SPARES_VIEWS := $(SPARES)/views
+# HAND-OFF PACKAGES
+# Each release from 1.3 on has a package: GDS, netlist and SPEF stay under build/ and are held to the
+# committed manifest; the LEF abstract, the SDC and the Liberty model of each mode and corner are small
+# enough to commit in handoff/RELEASE/, compressed where that helps, and sign-off compares them with the
+# copies rebuilt here ([[rebuilt]] in the release's configuration). make package-manifest-RELEASE renews
+# the manifest and the committed copies. The comparison is seen to fail on a netlist with one character
+# changed.
 PACKAGE_COPIES := ifs.lef.gz $(foreach pair,$(VIEW_PAIRS),ifs_$(pair).sdc ifs_$(pair).lib.gz)
 PACKAGE_VIEWS := ifs.gds ifs.v $(foreach corner,$(VIEW_CORNERS),ifs_$(corner).spef)
-PACKAGE_MANIFEST := $(PACKAGE)/manifest.tsv
 
-.PHONY: package package-manifest package-check package-check-fail
-package: spares-views
-	$(MAKE) --no-print-directory $(addprefix $(PACKAGE_BUILD)/,$(PACKAGE_COPIES))
+# $(1) release, $(2) its build folder (views in views/, copies in package/), $(3) the target that writes
+# the views
+define package_rules
+.PHONY: package-$(1) package-manifest-$(1) package-check-$(1) package-check-fail-$(1)
+package-$(1): $(3)
+	$$(MAKE) --no-print-directory $$(addprefix $(2)/package/,$$(PACKAGE_COPIES))
 
-$(PACKAGE_BUILD)/%.gz: $(SPARES_VIEWS)/% scripts/package.py
+$(2)/package/%.gz: $(2)/views/% scripts/package.py
+	mkdir -p $$(dir $$@)
+	python3 scripts/package.py copy $$< $$@
+
+$(2)/package/%.sdc: $(2)/views/%.sdc scripts/package.py
+	mkdir -p $$(dir $$@)
+	python3 scripts/package.py copy $$< $$@
+
+package-manifest-$(1): package-$(1)
+	mkdir -p handoff/$(1)
+	cp $$(addprefix $(2)/package/,$$(PACKAGE_COPIES)) handoff/$(1)/
+	python3 scripts/package.py manifest --release $(1) --out handoff/$(1)/manifest.tsv \
+	  $$(foreach file,$$(PACKAGE_VIEWS),$(3)=$(2)/views/$$(file)) \
+	  $$(foreach file,$$(PACKAGE_COPIES),package-$(1)=$(2)/package/$$(file))
+
+package-check-$(1): package-$(1)
+	python3 scripts/package.py compare --manifest handoff/$(1)/manifest.tsv
+
+package-check-fail-$(1): package-$(1)
+	mkdir -p $(2)/package/bad
+	sed '0,/^module ifs /s//module ifz /' $(2)/views/ifs.v >$(2)/package/bad/ifs.v
+	sed 's|^$(2)/views/ifs.v\t|$(2)/package/bad/ifs.v\t|' handoff/$(1)/manifest.tsv >$(2)/package/bad/manifest.tsv
+	! python3 scripts/package.py compare --manifest $(2)/package/bad/manifest.tsv >$(2)/package/bad/compare.txt
+	grep '^FAIL $(2)/package/bad/ifs.v: content md5' $(2)/package/bad/compare.txt
+endef
+
+$(eval $(call package_rules,1.3,$(SPARES),spares-views))
+
+# Release 1.3's names from before release 1.4
+.PHONY: package package-check package-check-fail
+package: package-1.3
+package-check: package-check-1.3
+package-check-fail: package-check-fail-1.3
+
+# RELEASE 1.4: THE SINGLE-FILTER SEARCH AS A METAL-ONLY ECO ON RELEASE 1.3
+# The RTL, model, vector and testbench changes are patches in eco2/ on top of release 1.1's (eco/), applied
+# to a copy under build/eco2/src whose design.json names the copy's files and runs the core clock at the
+# grade's period. The layout is release 1.3's routed database with spare cells rewired by flow/eco2.tcl,
+# in a sub-make of its own with release 1.3's settings and the ECO's table (flow/eco2_1g2.mk).
+ECO2_SETTINGS := flow/eco2_1g2.mk
+ECO2 := build/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCHES := $(sort $(wildcard eco2/*.patch))
+ECO2_FLOW := $(ECO2)/flow
+ECO2_RESULTS := $(CURDIR)/$(ECO2_FLOW)/results/asap7/$(TOP)/base
+ECO2_REPORTS := $(CURDIR)/$(ECO2_FLOW)/reports/asap7/$(TOP)/base
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_FLOW) DIGESTS=$(ECO2)/digest RTL_LIST=$(ECO2_SRC)/rtl/files.f \
+  GRADE_SETTINGS=$(ECO2_SETTINGS) FLOORPLAN_DIR=$(GRADE_FLOW)/floorplan \
+  SCAN_REPORT=$(CURDIR)/$(ECO2)/scan_chains.txt SCAN_OFF_CHAIN='spare_*'
+
+.PHONY: eco2-src eco2-synth
+eco2-src: $(ECO2_SRC)/design.json
+
+$(ECO2_SRC)/design.json: $(ECO_SRC)/design.json $(call digest,eco2_src,$(ECO2_PATCHES) $(GRADE_SETTINGS_1G2))
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -p1 -s -N -d $(ECO2_SRC) -i $(CURDIR)/$$patch || exit 1; done
+	sed -i 's|^$(ECO_SRC)/|$(ECO2_SRC)/|' $(ECO2_SRC)/rtl/files.f
+	python3 -c "import json, sys; old, new = sys.argv[2], sys.argv[3]; \
+	  text = open(sys.argv[1]).read().replace(old + '/', new + '/'); design = json.loads(text); \
+	  clock = next(c for c in design['clocks'] if c['port'] == 'clk'); \
+	  clock['period_ns'] = clock['target_ns'] = round(float(sys.argv[4]) / 1000, 4); \
+	  json.dump(design, open(new + '/design.json', 'w'), indent=2)" \
+	  $(ECO_SRC)/design.json $(ECO_SRC) $(ECO2_SRC) $(GRADE_PERIOD)
+
+# The patched copy through release 1.2's synthesis script and settings.
+eco2-synth: $(ECO2_SRC)/design.json
+	$(ECO2_MAKE) synth
+
+# THE ECO'S TABLE
+# eco2/gates.txt is the change as gates on release 1.3's netlist; scripts/eco2_map.py puts each on the
+# nearest free spare of its function and writes the committed table flow/eco2_map.txt, which the layout
+# reads. make eco2-map renews it, and make eco2-map-check holds the committed table to its generator.
+ECO2_TABLE_FILE := flow/eco2_map.txt
+ECO2_MAP = python3 scripts/eco2_map.py --gates eco2/gates.txt --def $(SPARES_RESULTS)/6_final.def --lef $(PNR_LEFS) \
+  --register 'u_regs.ctrl_single$$_DFFE_PP_'
+
+.PHONY: eco2-map eco2-map-check eco2-final
+eco2-map: $(SPARES_RESULTS)/6_final.def
+	$(ECO2_MAP) --out $(ECO2_TABLE_FILE)
+
+eco2-map-check: $(SPARES_RESULTS)/6_final.def
+	mkdir -p $(ECO2)/checks
+	$(ECO2_MAP) --out $(ECO2)/checks/eco2_map.txt >/dev/null
+	diff $(ECO2_TABLE_FILE) $(ECO2)/checks/eco2_map.txt && echo "$(ECO2_TABLE_FILE) is as its generator writes it"
+
+# RELEASE 1.4 LAYOUT
+eco2-final: eco2-src spares-final
+	$(ECO2_MAKE) final
+
+# SCAN CHAINS
+ECO2_SCAN_FROM := $(GRADE_FLOW)/reports/asap7/$(TOP)/base/scan_chains.txt
+
+# The chain report of release 1.3 with each used spare flip-flop where the table splices it, at the place of
+# the chain order that release 1.3's scan shift traced.
+$(SPARES_FLOW)/scan_final/chains.txt:
+	$(SPARES_MAKE) scan-shift-final
+
+$(ECO2)/scan_chains.txt: $(ECO2_TABLE_FILE) $(SPARES_FLOW)/scan_final/chains.txt scripts/eco2_chains.py $(ECO2_SCAN_FROM)
+	python3 scripts/eco2_chains.py --order $(SPARES_FLOW)/scan_final/chains.txt --report $(ECO2_SCAN_FROM) \
+	  --table $(ECO2_TABLE_FILE) --out $@
+
+# RELEASE 1.4 CHECKS
+# The own checks of the routed layout, the scan shift through the renewed chains, the equivalence of the
+# final netlist with the patched RTL and the hand-off views, all in the ECO's sub-make at the grade's
+# period.
+.PHONY: eco2-own-checks eco2-scan-shift eco2-equivalence eco2-equivalence-fail eco2-views eco2-picture \
+  eco2-signoff-run
+eco2-own-checks: eco2-src
+	$(ECO2_MAKE) CHECK_DIR=$(ECO2)/checks $(ECO2)/checks/clock_final.txt $(ECO2)/checks/clock_final_fast.txt \
+	  loops-check final-check
+
+eco2-scan-shift: eco2-src $(ECO2)/scan_chains.txt
+	$(ECO2_MAKE) scan-shift-final
+	$(ECO2_MAKE) SCAN_DIR=$(ECO2_FLOW)/scan_final SCAN_ODB=$(ECO2_RESULTS)/6_final.odb scan-shift-spares-fail
+
+# The proof reads the final netlist with each spare flip-flop put to use named as the register it stands for
+# (the table's register lines), and the patched synthesis's stages as hints.
+ECO2_RTL_FILES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(ECO2_SRC)/rtl/files.f)
+
+$(ECO2)/final_named.v: $(ECO2_RESULTS)/6_final.odb $(ECO2_TABLE_FILE) scripts/rename_registers.py
+	$(ECO2_MAKE) $(ECO2_FLOW)/final.v
+	python3 scripts/rename_registers.py --table $(ECO2_TABLE_FILE) $(ECO2_FLOW)/final.v $@
+
+eco2-equivalence: eco2-src $(ECO2)/final_named.v
+	$(ECO2_MAKE) synth
+	$(call equivalence,$(ECO2)/final_named.v,$(realpath $(ECO2))/equivalence,$(ECO2_RTL_FILES),$(ECO2_FLOW)/synth)
+
+eco2-equivalence-fail: eco2-src $(ECO2)/final_named.v scripts/plant_fault.py
+	$(ECO2_MAKE) synth
+	$(call equivalence_fault,$(ECO2)/final_named.v,$(realpath $(ECO2))/equivalence_fault,$(ECO2_RTL_FILES),$(ECO2_FLOW)/synth)
+
+eco2-views: eco2-src
+	$(ECO2_MAKE) VIEWS=$(ECO2)/views VIEW_CHECK=$(ECO2)/view-check views
+
+# The ECO layout's cells by unit, each spare put to use on a white square.
+eco2-picture: $(ECO2_RESULTS)/6_final.def scripts/draw_layout.py
+	python3 scripts/draw_layout.py --def $< --lef $(PNR_LEFS) --mark "^($$(awk '/^use /{printf "%s%s", sep, $$3; sep="|"}' \
+	  $(ECO2_TABLE_FILE)))$$" --scale 4 --out doc/img/eco2.png
+
+eco2-signoff-run: eco2-src package-1.4
+	$(ECO2_MAKE) final
+	signoff run signoff/ifs_eco2.toml --out build/signoff/ifs_eco2
+
+# LAYERS OF RELEASE 1.4
+# Release 1.3's and release 1.4's GDS compared layer by layer on the flattened, merged shapes. The metal-only
+# ECO may change M1 to M7 and their vias, and text, pin and label layers; a change in a base layer (wells,
+# implants, active, gate, the local interconnect and V0, the cell boundary) or in the supply layers (V7, M8,
+# V8, M9) fails. Layers are named by the kit's stream layer map and the LEF/DEF map of the KLayout
+# technology that writes the GDS.
+# The GDS merge writes the DEF's placement blockages on 31/0, a number of its own that neither map gives,
+# so it is named here. The SRAM macros are empty cells in both files, so nothing inside them is compared.
+PDK_ROOT ?= /opt/pdk
+LAYER_MAPS := --map $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap --map $(ASAP7)/KLayout/asap7.lyt \
+  --layer 31/0=PLACEMENT_BLK
+LAYERS_COMPARE = $(PYTHON_EXE) scripts/compare_layers.py $(LAYER_MAPS) --threads 4
+ECO2_CHECKS := $(ECO2)/checks
+
+.PHONY: eco2-layers eco2-layers-fail
+eco2-layers: $(SPARES_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.gds scripts/compare_layers.py
+	mkdir -p $(ECO2_CHECKS)
+	$(LAYERS_COMPARE) $(SPARES_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.gds | tee $(ECO2_CHECKS)/layers.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# The comparison is seen to fail on a copy of release 1.4's GDS with one logic cell moved by one site.
+eco2-layers-fail: $(SPARES_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.gds scripts/compare_layers.py \
+  scripts/plant_layer_fault.py
+	mkdir -p $(ECO2_CHECKS)/bad
+	$(PYTHON_EXE) scripts/plant_layer_fault.py --fault move $(ECO2_RESULTS)/6_final.gds $(ECO2_CHECKS)/bad/move.gds
+	! $(LAYERS_COMPARE) $(SPARES_RESULTS)/6_final.gds $(ECO2_CHECKS)/bad/move.gds >$(ECO2_CHECKS)/bad/layers.txt
+	grep '^FAIL: base layer .* changed' $(ECO2_CHECKS)/bad/layers.txt
+
+# SPARE CHECK OF RELEASE 1.4
+# Release 1.3's rules on every spare that the ECO table leaves alone, and on the used ones the table's pins
+# with dont_touch kept. The report lists what each group has left and how far the registers are from the
+# nearest free flip-flop and free gate. The check is seen to fail on a table without its first use line.
+ECO2_STATES := $(ECO2_CHECKS)/spare_states.txt
+
+.PHONY: eco2-spares-check eco2-spares-check-fail
+$(ECO2_STATES): $(ECO2_RESULTS)/6_final.odb flow/report_spares.tcl
 	mkdir -p $(dir $@)
-	python3 scripts/package.py copy $< $@
+	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/report_spares.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
 
-$(PACKAGE_BUILD)/%.sdc: $(SPARES_VIEWS)/%.sdc scripts/package.py
-	mkdir -p $(dir $@)
-	python3 scripts/package.py copy $< $@
+eco2-spares-check: $(ECO2_RESULTS)/6_final.def $(ECO2_STATES) $(ECO2_TABLE_FILE) scripts/check_spares.py
+	$(SPARES_CHECK) --def $< --table $(SPARE_TABLE_FILE) --states $(ECO2_STATES) --eco $(ECO2_TABLE_FILE) | \
+	  tee $(ECO2_CHECKS)/spares.txt; test $${PIPESTATUS[0]} -eq 0
 
-package-manifest: package
-	mkdir -p $(PACKAGE)
-	cp $(addprefix $(PACKAGE_BUILD)/,$(PACKAGE_COPIES)) $(PACKAGE)/
-	python3 scripts/package.py manifest --release 1.3 --out $(PACKAGE_MANIFEST) \
-	  $(foreach file,$(PACKAGE_VIEWS),spares-views=$(SPARES_VIEWS)/$(file)) \
-	  $(foreach file,$(PACKAGE_COPIES),package=$(PACKAGE_BUILD)/$(file))
+eco2-spares-check-fail: $(ECO2_RESULTS)/6_final.def $(ECO2_STATES) $(ECO2_TABLE_FILE) scripts/check_spares.py
+	mkdir -p $(ECO2_CHECKS)/bad
+	sed '0,/^use /{/^use /d}' $(ECO2_TABLE_FILE) >$(ECO2_CHECKS)/bad/eco2_map.txt
+	! $(SPARES_CHECK) --def $< --table $(SPARE_TABLE_FILE) --states $(ECO2_STATES) --eco $(ECO2_CHECKS)/bad/eco2_map.txt \
+	  >$(ECO2_CHECKS)/bad/spares.txt
+	grep '^FAIL: spare_.* is wired to logic .* but the ECO table has no use line' $(ECO2_CHECKS)/bad/spares.txt
 
-package-check: package
-	python3 scripts/package.py compare --manifest $(PACKAGE_MANIFEST)
-
-# The comparison is seen to fail on a netlist with one character changed.
-package-check-fail: package
-	mkdir -p $(PACKAGE_BUILD)/bad
-	sed '0,/^module ifs /s//module ifz /' $(SPARES_VIEWS)/ifs.v >$(PACKAGE_BUILD)/bad/ifs.v
-	sed 's|^$(SPARES_VIEWS)/ifs.v\t|$(PACKAGE_BUILD)/bad/ifs.v\t|' $(PACKAGE_MANIFEST) >$(PACKAGE_BUILD)/bad/manifest.tsv
-	! python3 scripts/package.py compare --manifest $(PACKAGE_BUILD)/bad/manifest.tsv >$(PACKAGE_BUILD)/bad/compare.txt
-	grep '^FAIL $(PACKAGE_BUILD)/bad/ifs.v: content md5' $(PACKAGE_BUILD)/bad/compare.txt
+# RELEASE 1.4 PACKAGE
+$(eval $(call package_rules,1.4,$(ECO2),eco2-views))

@@ -35,6 +35,39 @@ def read_table(path):
     return table
 
 
+def read_eco(path):
+    uses, rewires = {}, []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            where = f"{path}:{number}"
+            if words[0] == "use" and len(words) >= 6:
+                name, spare, master, distance = words[1:5]
+                pins = dict(word.split("=", 1) for word in words[5:] if "=" in word)
+                try:
+                    distance = float(distance)
+                except ValueError:
+                    sys.exit(f"{where}: distance {distance} is not a number")
+                if len(pins) != len(words) - 5 or not all(pins.values()):
+                    sys.exit(f"{where}: pins must be given once each as PIN=NET: {line.strip()}")
+                if spare in uses:
+                    sys.exit(f"{where}: {spare} is used twice")
+                uses[spare] = {"name": name, "master": master, "distance": distance, "pins": pins}
+            elif words[0] == "rewire" and len(words) == 5:
+                rewires.append(tuple(words[1:]))
+            elif words[0] == "register" and len(words) == 3:
+                continue
+            else:
+                sys.exit(f"{where}: unread ECO table line: {line.strip()}")
+    return uses, rewires
+
+
+def function(master):
+    return re.sub(r"x\d+(p\d+)?$", "", master.split("_ASAP7")[0])
+
+
 def read_states(path):
     cells, nets = {}, {}
     with open(path) as handle:
@@ -54,18 +87,73 @@ def centre(component, lef):
     return component.x + macro.width / 2, component.y + macro.height / 2
 
 
+def report_eco(path, design, lef, table, groups, centres, uses, rewires, unlisted):
+    print()
+    print(f"ECO table {path}: {len(uses)} spares used, {len(rewires)} pins rewired")
+    rows = []
+    free_flops, free_gates = set(), set()
+    left_count = flop_count = flops_left = 0
+    for group in sorted(groups):
+        left = defaultdict(int)
+        used = []
+        for index in sorted(groups[group]):
+            component = groups[group][index]
+            kind = function(component.master)
+            is_flop = bool(REGISTER.match(component.master))
+            flop_count += is_flop
+            if component.name in uses:
+                use = uses[component.name]
+                used.append(f"{kind} {component.name} ({use['name']}, {use['distance']:g} um)")
+                continue
+            if component.name in unlisted:
+                used.append(f"{kind} {component.name} (not in the table)")
+                continue
+            left[kind] += 1
+            left_count += 1
+            if is_flop:
+                free_flops.add(group)
+                flops_left += 1
+            elif component.master in table["mix"]:
+                free_gates.add(group)
+        listed = ", ".join(f"{count} {kind}" if count > 1 else kind for kind, count in left.items())
+        rows.append((group, sum(left.values()), listed or "-", ", ".join(used) or "-"))
+    width = max([len("spares left")] + [len(row[2]) for row in rows])
+    print(f"{'group':>5} {'left':>4}  {'spares left':<{width}}  used")
+    for group, count, listed, used in rows:
+        print(f"{group:>5} {count:>4}  {listed:<{width}}  {used}")
+    total = sum(len(group) for group in groups.values())
+    print(f"spares left: {left_count} of {total}, flip-flops {flops_left} of {flop_count}")
+
+    # Reach of what is left: each register to the nearest group with a free flip-flop, and with a free gate.
+    for label, chosen in (("a free flip-flop", free_flops), ("a free gate", free_gates)):
+        farthest = (0.0, "", None)
+        beyond = 0
+        for name, component in design.components.items():
+            if SPARE.match(name) or not REGISTER.match(component.master):
+                continue
+            x, y = centre(component, lef)
+            distance = min(((abs(x - centres[group][0]) + abs(y - centres[group][1]), group) for group in chosen),
+                           default=(float("inf"), None))
+            farthest = max(farthest, (distance[0], name, distance[1]))
+            beyond += distance[0] > table["reach"]
+        print(f"reach to {label}: largest {farthest[0]:.1f} um, register {farthest[1]} to group {farthest[2]}; "
+              f"{beyond} registers beyond {table['reach']:.1f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--states", required=True, help="dont_touch report of flow/report_spares.tcl")
+    parser.add_argument("--eco", help="mapping table of a metal-only ECO: spares it uses and pins it rewires")
     args = parser.parse_args()
 
     lef = read_lef(args.lef)
     design = read_def(args.def_path)
     table = read_table(args.table)
     cell_states, net_states = read_states(args.states)
+    uses, rewires = read_eco(args.eco) if args.eco else ({}, [])
     failures = []
 
     # GROUPS
@@ -98,19 +186,49 @@ def main():
         for instance, pin in connections:
             net_of[(instance, pin)] = net
     tie_masters = {table["tie_low"], table["tie_high"]}
+    expected_nets = {spare: dict(use["pins"]) for spare, use in uses.items()}
+    unlisted = set()
+    for instance, pin, old_net, new_net in rewires:
+        net = net_of.get((instance, pin))
+        if instance in expected_nets:
+            expected_nets[instance][pin] = new_net
+        elif SPARE.match(instance):
+            failures.append(f"the ECO table rewires {instance}/{pin} but has no use line for {instance}")
+        elif net != new_net:
+            failures.append(f"{instance}/{pin} is on {f'net {net}' if net else 'no net'}, "
+                            f"the ECO table moves it from {old_net} to {new_net}")
+    for spare, use in uses.items():
+        component = design.components.get(spare)
+        if not SPARE.match(spare) or SPARE.match(spare).group(2):
+            failures.append(f"the ECO table uses {spare}, which is not a spare cell")
+        elif component is None:
+            failures.append(f"the ECO table uses {spare}, which is not in the DEF")
+        elif component.master != use["master"]:
+            failures.append(f"{spare} is {component.master}, the ECO table gives {use['master']}")
+        else:
+            for pin in sorted(set(expected_nets[spare]) - set(lef.macros[component.master].pins)):
+                failures.append(f"the ECO table connects {spare}/{pin}, which {component.master} does not have")
     for group in groups:
         for component in groups[group].values():
             macro = lef.macros[component.master]
+            expected = expected_nets.get(component.name, {})
+            faults, wired = [], []
             for pin_name, pin in macro.pins.items():
                 if pin.use in ("POWER", "GROUND"):
                     continue
                 net = net_of.get((component.name, pin_name))
+                if pin_name in expected:
+                    if net != expected[pin_name]:
+                        faults.append(f"{component.name}/{pin_name} is on {f'net {net}' if net else 'no net'}, "
+                                      f"the ECO table gives {expected[pin_name]}")
+                    continue
                 if pin.direction == "OUTPUT":
                     if net is not None:
-                        failures.append(f"{component.name}/{pin_name} drives net {net}")
+                        faults.append(f"{component.name}/{pin_name} drives net {net}")
+                        wired.append(f"{pin_name} on {net}")
                     continue
                 if net is None:
-                    failures.append(f"{component.name}/{pin_name} is on no net")
+                    faults.append(f"{component.name}/{pin_name} is on no net")
                     continue
                 drivers = [(instance, name) for instance, name in design.nets[net]
                            if instance in design.components and
@@ -119,9 +237,19 @@ def main():
                                if design.components[instance].master in tie_masters and
                                SPARE.match(instance) and int(SPARE.match(instance).group(1)) == group]
                 if len(drivers) != 1 or len(tie_drivers) != 1:
-                    failures.append(f"{component.name}/{pin_name} is on net {net}, driven by "
-                                    f"{' '.join(f'{instance}/{name}' for instance, name in drivers) or 'nothing'}, "
-                                    f"not by a tie cell of group {group}")
+                    faults.append(f"{component.name}/{pin_name} is on net {net}, driven by "
+                                  f"{' '.join(f'{instance}/{name}' for instance, name in drivers) or 'nothing'}, "
+                                  f"not by a tie cell of group {group}")
+                    if not drivers or any(design.components[instance].master not in tie_masters
+                                          for instance, _ in drivers):
+                        wired.append(f"{pin_name} on {net}")
+            # A spare that the ECO wired in without a use line gets one message naming its pins.
+            if args.eco and wired and component.name not in uses:
+                unlisted.add(component.name)
+                failures.append(f"{component.name} is wired to logic ({', '.join(wired)}) but the ECO table "
+                                f"has no use line for it")
+            else:
+                failures += faults
 
     # DONT_TOUCH
     for name in design.components:
@@ -183,6 +311,8 @@ def main():
                          for x, y in (centre(component, lef) for component in flops))
         print(f"spare flip-flops to their nearest clock leaf buffer: median {reaches[len(reaches) // 2]:.1f} um, "
               f"largest {reaches[-1]:.1f} um, over {len(reaches)} flip-flops and {len(leaves)} leaf buffers")
+    if args.eco:
+        report_eco(args.eco, design, lef, table, groups, centres, uses, rewires, unlisted)
     if not groups:
         failures.append("no spare group in the DEF")
     for failure in failures:

@@ -142,8 +142,8 @@ def manifest(output, release, entries):
 
     def write(temporary):
         with open(temporary, "w") as handle:
-            handle.write(f"# Hand-off package of release {release}, written by make package-manifest "
-                         "(scripts/package.py); compared by make package-check\n")
+            handle.write(f"# Hand-off package of release {release}, written by make package-manifest-{release} "
+                         f"(scripts/package.py); compared by make package-check-{release}\n")
             handle.writelines(rows)
 
     replace_file(output, write)

@@ -27,15 +27,15 @@ max = 0.8334     # the 1.2 GHz grade of release 1.2 (833.3 ps), which the spares
 # The committed views of the package equal the ones that the spare layout rebuilds.
 
 [[rebuilt]]
-committed = "handoff/*.lef.gz"
+committed = "handoff/1.3/*.lef.gz"
 built = "build/spares/package/*.lef.gz"
 
 [[rebuilt]]
-committed = "handoff/*.sdc"
+committed = "handoff/1.3/*.sdc"
 built = "build/spares/package/*.sdc"
 
 [[rebuilt]]
-committed = "handoff/*.lib.gz"
+committed = "handoff/1.3/*.lib.gz"
 built = "build/spares/package/*.lib.gz"
 
 # MODES
