@@ -1011,6 +1011,16 @@ $(ECO2_SRC)/design.json: $(ECO_SRC)/design.json $(call digest,eco2_src,$(ECO2_PA
 eco2-synth: $(ECO2_SRC)/design.json
 	$(ECO2_MAKE) synth
 
+# THE CONE OF THE CHANGE
+# The patched synthesis against release 1.3's routed netlist, by function: the endpoints that change, the
+# register that the database lacks and the cells that a copy of the new cones would take.
+.PHONY: eco2-cones
+eco2-cones: eco2-synth spares-final
+	$(SPARES_MAKE) $(SPARES_FLOW)/final.v
+	mkdir -p $(ECO2)/cones
+	python3 scripts/eco2_cones.py --new $(ECO2_FLOW)/synth/ifs.v --base $(SPARES_FLOW)/final.v --lef $(PNR_LEFS) \
+	  --liberty $(PNR_LIBS) --ignore-ports scan_out --report $(ECO2)/cones/report.txt | sed -n '1,8p'
+
 # THE ECO'S TABLE
 # eco2/gates.txt is the change as gates on release 1.3's netlist; scripts/eco2_map.py puts each on the
 # nearest free spare of its function and writes the committed table flow/eco2_map.txt, which the layout
