@@ -992,6 +992,11 @@ ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_FLOW) DIGESTS=$(ECO2)/dige
   GRADE_SETTINGS=$(ECO2_SETTINGS) FLOORPLAN_DIR=$(GRADE_FLOW)/floorplan \
   SCAN_REPORT=$(CURDIR)/$(ECO2)/scan_chains.txt SCAN_OFF_CHAIN='spare_*'
 
+# The bench's runs: release 1.1's, with tlast and stream in one run, and the single-filter tests in one more,
+# since sign-off takes at most twelve runs a bench. A run of several tests resets the core between them.
+ECO2_BENCH_RUNS := sizes workload abandon reload ring core_reset ring_reset backpressure tlast,stream extremes random \
+  single_sizes,single_workload,single_abandon,single_ties,single_errors,ctrl_switch
+
 .PHONY: eco2-src eco2-synth
 eco2-src: $(ECO2_SRC)/design.json
 
@@ -1004,12 +1009,57 @@ $(ECO2_SRC)/design.json: $(ECO_SRC)/design.json $(call digest,eco2_src,$(ECO2_PA
 	  text = open(sys.argv[1]).read().replace(old + '/', new + '/'); design = json.loads(text); \
 	  clock = next(c for c in design['clocks'] if c['port'] == 'clk'); \
 	  clock['period_ns'] = clock['target_ns'] = round(float(sys.argv[4]) / 1000, 4); \
+	  design['bench']['plusargs'] = ['+test=%s +cases=%s/tests/cases' % (run, new) for run in sys.argv[5].split()]; \
 	  json.dump(design, open(new + '/design.json', 'w'), indent=2)" \
-	  $(ECO_SRC)/design.json $(ECO_SRC) $(ECO2_SRC) $(GRADE_PERIOD)
+	  $(ECO_SRC)/design.json $(ECO_SRC) $(ECO2_SRC) $(GRADE_PERIOD) "$(ECO2_BENCH_RUNS)"
 
 # The patched copy through release 1.2's synthesis script and settings.
 eco2-synth: $(ECO2_SRC)/design.json
 	$(ECO2_MAKE) synth
+
+# RELEASE 1.4 BENCH
+.PHONY: eco2-bench eco2-bench-fail
+eco2-bench: $(ECO2_SRC)/design.json
+	signoff run signoff/ifs_eco2.toml --only lock,design,bench --out build/signoff/eco2-function
+
+# RELEASE 1.4 BENCH ON RELEASE 1.1 RTL
+# The patched testbench, model and vectors with release 1.1's RTL, one test a run. Each single-filter test
+# and ctrl_switch must fail on its own check, with no errored result wrong, since release 1.1 already reports
+# them as release 1.4 does; every earlier test must pass.
+ECO2_UNPATCHED := $(ECO2)/unpatched
+ECO2_FAIL_RUNS := single_sizes single_workload single_abandon single_ties single_errors ctrl_switch
+ECO2_PASS_RUNS := sizes workload abandon reload ring core_reset ring_reset backpressure tlast stream extremes random
+ECO2_UNPATCHED_FILES = $(addprefix $(ECO2_UNPATCHED)/,$(RTL_FILES) tb/cells/ICGx1_ASAP7_75t_L.sv \
+  tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv tb/ifs_tb.sv)
+
+eco2_fail_single_sizes := single_sizes result [0-9]*: got .*, expected the single-filter result
+eco2_fail_single_workload := single_workload: result [0-9]* came [0-9]* cycles after the one before, expected 3 \* P
+eco2_fail_single_abandon := single_abandon: block [0-9]* ([0-9x]*) came [0-9]* cycles after the one before
+eco2_fail_single_ties := single_ties result [0-9]*: got .*, expected the single-filter result
+eco2_fail_single_errors := single_errors: block [0-9]* ([0-9x]*) came [0-9]* cycles after the one before
+eco2_fail_ctrl_switch := ctrl_switch: block [0-9]* used the two-filter search
+
+eco2-bench-fail: $(addprefix eco2-bench-fail-,$(ECO2_FAIL_RUNS)) $(addprefix eco2-bench-pass-,$(ECO2_PASS_RUNS))
+
+$(ECO2_UNPATCHED)/files.f: $(ECO2_SRC)/design.json
+	rm -rf $(ECO2_UNPATCHED) && mkdir -p $(ECO2_UNPATCHED)
+	cp -r $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_SRC)/tests $(ECO_SRC)/rtl $(ECO2_UNPATCHED)/
+	printf '%s\n' $(ECO2_UNPATCHED_FILES) >$@
+
+eco2-bench-fail-%: $(ECO2_UNPATCHED)/files.f
+	rm -rf $(ECO2_UNPATCHED)/run/$* && mkdir -p $(ECO2_UNPATCHED)/run/$*
+	cp $(ECO2_UNPATCHED)/files.f $(ECO2_UNPATCHED)/run/$*/
+	$(call bench_sim,$(ECO2_UNPATCHED)/run/$*,$*,$(ECO2_UNPATCHED)/tests/cases) || true
+	grep -q '^BENCH FAIL' $(ECO2_UNPATCHED)/run/$*/sim.log
+	! grep 'expected pair 0 and cost all ones$$' $(ECO2_UNPATCHED)/run/$*/sim.log
+	grep -m3 '$(eco2_fail_$*)' $(ECO2_UNPATCHED)/run/$*/sim.log
+
+eco2-bench-pass-%: $(ECO2_UNPATCHED)/files.f
+	rm -rf $(ECO2_UNPATCHED)/run/$* && mkdir -p $(ECO2_UNPATCHED)/run/$*
+	cp $(ECO2_UNPATCHED)/files.f $(ECO2_UNPATCHED)/run/$*/
+	$(call bench_sim,$(ECO2_UNPATCHED)/run/$*,$*,$(ECO2_UNPATCHED)/tests/cases) || true
+	tail -1 $(ECO2_UNPATCHED)/run/$*/sim.log | grep -q '^BENCH PASS' || (grep -m5 '^ERROR' $(ECO2_UNPATCHED)/run/$*/sim.log; exit 1)
+	@grep -m1 '^$*: .* results checked' $(ECO2_UNPATCHED)/run/$*/sim.log
 
 # THE CONE OF THE CHANGE
 # The patched synthesis against release 1.3's routed netlist, by function: the endpoints that change, the
