@@ -6,7 +6,8 @@ while the vectors and the interface were written. The floorplan of the
 frozen 1.5:1 outline (specification, Floorplan) had a review of its own,
 which worked the row width, the channels' pins against their tracks, the
 clock's reach and the supply of the moved table, and gave six more
-(DR-22 to DR-27). Each has a fix in the
+(DR-22 to DR-27). The single-filter search of release 1.4 added five
+cases of its own (DR-28 to DR-32). Each has a fix in the
 specification or the interface description, and a testbench run or a flow
 run that shows it.
 
@@ -258,3 +259,50 @@ extremes and random. Flow runs are named by what they check.
      - The specification states the rows they cover.
      - specification, Macros
      - corrected
+   * - DR-28
+     - A CTRL write that changes bit 1 while blocks are in flight mixes the
+       two searches within a block, or leaves the sequencer waiting for an
+       h* that no pair will give.
+     - high
+     - The sequencer takes the bit when it starts a block, and the block
+       carries it as its tag's slot code (5 to 7), which the curve and cost
+       units read; a write never waits (specification, Single-filter
+       search; interface, Registers).
+     - ctrl_switch (writes toggling the bit with blocks in flight; every
+       result is one search's, the searches change only at block
+       boundaries and in write order, and every result arrives)
+     - passes (sign-off bench, release 1.4)
+   * - DR-29
+     - The second or third single-filter pair (index 4 or 8) is abandoned,
+       and its abort reaches the sequencer after the next slot has begun,
+       or the last slot's abort leaves its buffer held.
+     - medium
+     - Slot 5 is never abandoned; slots 6 and 7 are abandoned by the usual
+       rule, and an abort of slot 7 releases the buffer as one of slot 4
+       does.
+     - single_abandon (against the model's results and the cycle counts
+       that abandonment gives)
+     - passes (sign-off bench, release 1.4)
+   * - DR-30
+     - Equal costs of pairs 4 and 8 (or 0 and 4) choose the later pair.
+     - medium
+     - The best is replaced only by a strictly lower cost, so ties go to
+       the lower index.
+     - single_ties
+     - passes (sign-off bench, release 1.4)
+   * - DR-31
+     - An errored block searched with the bit set reports a pair from the
+       buffers.
+     - medium
+     - The release 1.1 rule holds in both searches: pair 0 and cost
+       2^43 - 1.
+     - single_errors
+     - passes (sign-off bench, release 1.4)
+   * - DR-32
+     - CTRL bit 1 is not cleared by a core reset, so a reset unit starts in
+       the single-filter search.
+     - medium
+     - The bit resets to 0 with the core reset, and reads back as 0.
+     - single_sizes and ctrl_switch (read-back of both CTRL bits, at reset
+       and after writes)
+     - passes (sign-off bench, release 1.4)

@@ -8,6 +8,42 @@ Figures come from the routed run ``route-3`` and its sign-off run
 release record ``runs/release-1.0.rst`` repeats them for the released
 commit.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the single-filter search (CTRL bit 1),
+made in release 1.3's spare cells and metal (``runs/eco-2.rst``). It
+replaces release 1.3 on the same masks below M1's vias: the wells,
+implants, active, gates, contacts, cells and fill are release 1.3's, and
+so are the supply layers. For the top level it differs in these points.
+
+- CTRL bit 1, ``single_filter``, resets to 0 and reads back beside bit 0.
+  With it set, a block is searched over pairs 0, 4 and 8 only, in three
+  pairs' cycles (1,136 cycles a pair of 64x64 blocks back to back). With
+  it clear, every result and cycle count is release 1.3's. The sequencer
+  takes the bit when it starts a block, so a CTRL write never waits and
+  never changes a block already started; a descriptor queued but not yet
+  started when the write is accepted is searched the new way (interface
+  description, section Registers).
+- The masks that change are M2 to M7 and V1 to V6; M1, every base layer,
+  M8, M9, V7 and V8 are release 1.3's (``make eco2-layers``).
+- 33 spares are used, in ten groups (``flow/eco2_map.txt``): 9 AO221, 8
+  AO32, 5 OR2, 3 AND2, 2 OAI21, 2 INV, NAND2, NOR2, XNOR2 and one scan
+  flip-flop, ``spare_21_15``, which holds CTRL bit 1 on chain 14 (424
+  flip-flops now). 868 spare cells are left, with 52 flip-flops, and every
+  register still has a free flip-flop and a free gate within 17.7 um
+  (``make eco2-spares-check``).
+- Nothing at the boundary moved: sign-off's frozen check found ports, pin
+  shapes, pin order, outline, base layers and the supply layers unchanged,
+  and the clock tree changed only by the one new sink.
+  Setup and hold at sign-off are release 1.3's to 0.1 ps in the
+  functional mode; the mean clock arrivals (266.6 ps at SS) and port skew
+  (15.4 ps) are unchanged, and so are power on the workload (83.7 mW at
+  TT) and IR drop (0.97% per rail). Shift-mode setup fell by 10 ps at SS,
+  with 502 ps left at 100 MHz.
+- The views and package are release 1.4's own (``handoff/1.4/``); release
+  1.3's stay in ``handoff/1.3/``.
+
 Release 1.3
 -----------
 
@@ -44,14 +80,14 @@ points.
 Package
 ~~~~~~~
 
-Release 1.3 is handed over as a package described by ``handoff/manifest.tsv``
+Release 1.3 is handed over as a package described by ``handoff/1.3/manifest.tsv``
 (each file with its size, MD5 and the make target that writes it). The LEF
 abstract and the SDC and Liberty model of each mode and corner are
-committed in ``handoff/`` (LEF and Liberty compressed), each equal to the
+committed in ``handoff/1.3/`` (LEF and Liberty compressed), each equal to the
 copy rebuilt from the layout (``[[rebuilt]]`` in
 ``signoff/ifs_spares.toml``). The GDS, the routed netlist and the SPEF
 files stay under ``build/spares/views`` (``make spares-views``), and ``make
-package-check`` holds them to the manifest; for the GDS the MD5 compared
+package-check-1.3`` holds them to the manifest; for the GDS the MD5 compared
 leaves out the time stamps that the stream writer records.
 
 Release 1.2

@@ -1006,6 +1006,38 @@ when they checked none. On release 1.0's RTL the same bench fails in tlast
 and stream on each errored result and on nothing else (``make
 eco-bench-fail``).
 
+Release 1.4's testbench, model and vectors (patches in ``eco2/``) add the
+single-filter search. Sign-off takes at most twelve runs, so tlast and
+stream share one run and the new tests another, each test after a core
+reset:
+
+===============  =============================================================
+test             what it shows
+===============  =============================================================
+single_sizes     all 16 sizes with CTRL bit 1 set, and every block's cycles
+                 against ``3*P`` with abandon off
+single_workload  eight 64x64 blocks back to back with the bit set, and the
+                 figure ``cycles_per_pair_single``
+single_abandon   slots 6 and 7 abandoned early and late, alone and together,
+                 with the cycle counts that abandonment gives
+single_ties      pairs 4 and 8 of equal cost (pair 4 wins), 0 and 4 or 0 and 8
+                 (pair 0 wins), all three equal
+single_errors    errored blocks with the bit set (pair 0, every cost bit set)
+ctrl_switch      CTRL read-back of both bits and the reset value of bit 1,
+                 and about 100 writes toggling the bit with blocks in flight:
+                 every result is one search's, the searches follow the order
+                 of the writes, a block described after a write's response
+                 uses that write or a later one, one whose result came before
+                 a write an earlier one, and every result arrives
+===============  =============================================================
+
+Release 1.1's ring run wrote CTRL as ``ffffffff`` and read back 1. With bit
+1 defined it reads 3, so the run's writes now leave bit 1 clear; the
+read-back of bit 1 is in ctrl_switch. Every other test and every vector of
+release 1.1 is unchanged. Each register's aliases in the high address bits
+must answer status 1. On release 1.1's RTL the bench fails in each new test
+on its own check and passes every earlier one (``make eco2-bench-fail``).
+
 Throughput
 ~~~~~~~~~~
 
@@ -1018,6 +1050,10 @@ A block of any size without abandonment takes ``5*P(W, H) + Lh`` cycles when
 its frame and a result entry are ready in time. The sizes run checks this for
 mixed sizes with the abandon enable of CTRL cleared, which leaves every
 result unchanged.
+
+With CTRL bit 1 set a block takes ``3*P(W, H)`` cycles, and the
+single-filter workload prints ``cycles_per_pair_single``, the cycles per
+block over three, which must also lie within 2% of 1,140 (1,136 measured).
 
 Mutants
 ~~~~~~~

@@ -47,6 +47,24 @@ ifs_eco1,setup_slack_ns,0.093445
 ifs_eco1,synth_cells,36836
 ifs_eco1,timed_endpoints,28281
 ifs_eco1,wire_length_um,326167
+ifs_eco2,bench_cycles_per_pair,1141.6
+ifs_eco2,bench_cycles_per_pair_single,1136
+ifs_eco2,bench_lanes,4
+ifs_eco2,cell_area_um2,6703.52
+ifs_eco2,core_area_um2,26271.1
+ifs_eco2,die_area_um2,32277.1
+ifs_eco2,excepted_endpoints,617
+ifs_eco2,exceptions,20
+ifs_eco2,hold_slack_ns,0.010417
+ifs_eco2,max_delays_ns,11
+ifs_eco2,pair_cycles_at_4_lanes,1141.6
+ifs_eco2,pair_cycles_single_filter,1136
+ifs_eco2,period_ns,0.8333
+ifs_eco2,power_mw,83.6741
+ifs_eco2,setup_slack_ns,0.033953
+ifs_eco2,synth_cells,38873
+ifs_eco2,timed_endpoints,28285
+ifs_eco2,wire_length_um,334665
 ifs_spares,bench_cycles_per_pair,1141.6
 ifs_spares,bench_lanes,4
 ifs_spares,cell_area_um2,6703.52

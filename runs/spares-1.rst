@@ -211,9 +211,13 @@ check but ``rebuilt``, whose committed views did not exist yet::
     FAIL  rebuilt      rebuilt.committed: there is no file handoff/*.lef.gz
     SIGNOFF FAIL ifs_spares (not signed off): 29 passed; failed: rebuilt; not applicable: antenna, levels, faults, record
 
-Its frozen figures are 1,007 cells added (the 1,060 less the 53 excepted
-flip-flops), none removed, resized or moved, and 203 nets rerouted: the 159
-tie nets and 44 released nets that the router touched beside them.
+Its frozen figures are 1,007 cells added, none removed, resized or moved,
+and 203 nets rerouted: the 159 tie nets and 44 released nets that the
+router touched beside them. The 53 cells that the count leaves out are the
+tie-high cells, which have no connection and so stand in no netlist, not
+the excepted flip-flops, as this record said at first: release 1.4's ECO
+(``runs/eco-2.rst``, run e1) saw one added cell when it connected a
+tie-high cell that release 1.3 has.
 
 Two timers
 ----------
