@@ -343,6 +343,30 @@ What failed on the way
   took its register's name.
 - Run e1's tie-high cell counted as an added cell (see e1).
 
+Release run
+-----------
+
+Release 1.4 is commit ``229ea5f``. ``make signoff`` from a clean checkout of
+it beside ``../shared``, with build/ on an empty folder, took 123 min 26 s
+and passed every target:
+
+=================  ====================================  ================
+configuration      verdict                               final DEF MD5
+=================  ====================================  ================
+ifs (1.0)          SIGNOFF PASS, 29 checks               ``d563b62a...``
+ifs_eco1 (1.1)     SIGNOFF PASS, 30 checks               ``1fe0c1c6...``
+ifs_1g2 (1.2)      SIGNOFF PASS, 30 checks               ``58cebabf...``
+ifs_spares (1.3)   SIGNOFF PASS, 31 checks               ``1d43334a...``
+ifs_eco2 (1.4)     SIGNOFF PASS, 31 checks               ``a50c5cc9...``
+=================  ====================================  ================
+
+Each configuration's lock check passed ("0 of 34 locked files are missing
+or changed", "0 pending rows are not on the locked list"). Release 1.4's DEF
+is run e2's. ``signoff run signoff/ifs_eco2.toml --release`` on the same
+commit gave SIGNOFF PASS with 31 checks and nothing open. CI (``.ci/run``
+on a clean clone with an empty HOME) passed in 28 min 21 s, run beside the
+release run; it was not timed alone.
+
 Left open
 ---------
 
@@ -351,6 +375,10 @@ Left open
   proof.
 - The views of releases 1.2 to 1.4 are not timed at a top level, and DRC
   ran on sign-off's draw only.
+- CI took 28 min 21 s beside the release run, over the 25 minutes aimed
+  at; alone it was not measured.
+- The layer comparison does not look inside the SRAM macros, which are
+  empty cells in both GDS files.
 - The open items of releases 1.0 to 1.3 stand (README), but for release
   1.3's spare flip-flop on no chain, which release 1.4's ECO splices.
 
