@@ -12,6 +12,10 @@ endif
 
 include tools/tools.mk
 
+# A grade may give the layout hooks and scripts of its own (LAYOUT_HOOK_FILES, which the stages' digests
+# include) and its own routed ECO script.
+LAYOUT_ECO_SCRIPT ?= flow/eco.tcl
+
 # SOURCES
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(RTL_LIST))
@@ -102,14 +106,15 @@ $(REPORT_DIR)/place.txt: $(RESULTS)/3_place.odb flow/report_place.tcl constraint
 # CLOCK TREE
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call digest,cts,flow/cts_pre.tcl flow/post_cts.tcl flow/set_rc.tcl)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call digest,cts,flow/cts_pre.tcl flow/post_cts.tcl flow/set_rc.tcl \
+  $(LAYOUT_HOOK_FILES))
 	$(ORFS) do-cts
 
 # ROUTING
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call digest,grt,flow/grt_pre.tcl)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call digest,grt,flow/grt_pre.tcl $(LAYOUT_HOOK_FILES))
 	$(ORFS) do-5_1_grt
 
 # ECO on the detail-routed database: extracted timing and electrical checks, a repair and an incremental
@@ -118,7 +123,7 @@ FLOW_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 
 ROUTE_ECO = IFS_RESULTS=$(RESULTS) IFS_REPORTS=$(FLOW_REPORTS) IFS_SDC=$(FLOW_SDC) IFS_ROOT=$(CURDIR) IFS_PLATFORM=$(ASAP7) \
 	  PLATFORM_DIR=$(ASAP7) IFS_SLOW_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" IFS_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
-	  IFS_DONT_USE="$(PNR_DONT_USE)" $(PNR_RUN) flow/eco.tcl >$(LOGS)/5_2_eco.log 2>&1 || \
+	  IFS_DONT_USE="$(PNR_DONT_USE)" $(PNR_RUN) $(LAYOUT_ECO_SCRIPT) >$(LOGS)/5_2_eco.log 2>&1 || \
 	  (tail -30 $(LOGS)/5_2_eco.log; exit 1)
 
 ifdef ECO2_START
@@ -138,7 +143,7 @@ $(RESULTS)/5_route.odb: $(ECO2_START) $(call digest,eco2,$(ECO2_TABLE) flow/eco2
 	sed -n '3,8p' $(FLOW_REPORTS)/eco2.txt
 	$(ORFS) do-5_route do-5_route.sdc
 else ifndef SPARE_START
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call digest,eco,flow/eco.tcl flow/set_rc.tcl)
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call digest,eco,flow/eco.tcl flow/set_rc.tcl $(LAYOUT_HOOK_FILES))
 	$(ORFS) do-5_2_route
 	$(ROUTE_ECO)
 	sed -n '/^figure/,/^$$/p' $(FLOW_REPORTS)/5_2_eco.txt
@@ -148,7 +153,7 @@ else
 # A layout with spares starts from the routed database in SPARE_START: flow/spares.tcl adds the groups of
 # the table SPARE_TABLE in free sites and routes their tie nets, and the ECO, fill and final stages follow.
 $(RESULTS)/5_route.odb: $(SPARE_START) $(call digest,spares,$(SPARE_TABLE) flow/spares.tcl flow/eco.tcl flow/grt_pre.tcl \
-  flow/set_rc.tcl $(FLOW_INPUTS))
+  flow/set_rc.tcl $(FLOW_INPUTS) $(LAYOUT_HOOK_FILES))
 	mkdir -p $(RESULTS) $(FLOW_REPORTS) $(LOGS)
 	cp $(dir $(SPARE_START))5_1_grt.sdc $(RESULTS)/
 	IFS_START=$(SPARE_START) IFS_SPARE_TABLE=$(SPARE_TABLE) IFS_OUT=$(RESULTS)/5_2_route.odb IFS_REPORTS=$(FLOW_REPORTS) \
@@ -359,8 +364,10 @@ views-check-fail: $(VIEWS)/ifs.v $(VIEWS)/ifs_slow.spef $(VIEWS)/ifs_func_fast.s
 # checks on its layout, its views, the equivalence of its netlist with the patched RTL and its own sign-off
 # run; then release 1.2, the 1.2 GHz grade of release 1.1, laid out anew with the same checks, views and its own
 # sign-off run; then release 1.3, release 1.2 with spare cells, with the spare check, the same checks, the
-# hand-off package held to its manifest and its own sign-off run. Checks that fail are reported and the rest
-# still run; the target fails at the end if any did.
+# hand-off package held to its manifest and its own sign-off run; then release 1.4, the metal-only ECO on
+# release 1.3, and release 1.5, the new spin with gated macro clocks, each with its checks, package and
+# sign-off run. Checks that fail are reported and the rest still run; the target fails at the end if any
+# did.
 RELEASE_TARGETS := own-checks own-checks-fail scan-shift-final views views-check-fail signoff-run
 ECO_TARGETS := eco-bench-fail eco-final eco-checks eco-checks-fail eco-own-checks eco-scan-shift eco-equivalence \
   eco-equivalence-fail eco-views eco-signoff-run
@@ -370,9 +377,13 @@ ECO2_TARGETS = eco2-bench eco2-bench-fail eco2-final eco2-map-check eco2-spares-
   package-check-1.4 package-check-fail-1.4 eco2-signoff-run
 
 .PHONY: signoff signoff-run scan-shift-final
+LP_TARGETS = lp-final lp-own-checks lp-macro-timing lp-spares-check lp-scan-shift lp-equivalence lp-equivalence-fail \
+  lp-macro-clocks lp-macro-clocks-fail lp-macro-cases lp-macro-cases-fail lp-macro-scan-fail lp-macro-netlist-final \
+  lp-macro-netlist-fail package-check-1.5 package-check-fail-1.5 lp-signoff-run lp-macro-power lp-macro-power-fail
+
 signoff: final
 	@failed=""; \
-	for target in $(RELEASE_TARGETS) $(ECO_TARGETS) $(GRADE_TARGETS) $(SPARES_TARGETS) $(ECO2_TARGETS); do \
+	for target in $(RELEASE_TARGETS) $(ECO_TARGETS) $(GRADE_TARGETS) $(SPARES_TARGETS) $(ECO2_TARGETS) $(LP_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -395,6 +406,9 @@ check-floorplan: $(BUILD)/placed.def
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json
 
 # CI
+# The early sign-off run takes the configuration of the layout that the sub-make builds.
+EARLY_CONFIG ?= signoff/ifs.toml
+EARLY_OUT ?= build/signoff/early
 ci-place: $(BUILD)/gp.def
 	python3 scripts/check_logs.py $(wildcard $(LOGS)/1_*.log $(LOGS)/2_*.log $(LOGS)/3_[123]_*.log)
 	IFS_IN=$(RESULTS)/2_floorplan.odb $(PNR_RUN) flow/check_grid.tcl >$(BUILD)/check_grid.log 2>&1 || \
@@ -404,7 +418,7 @@ ci-place: $(BUILD)/gp.def
 	  (tail -30 $(BUILD)/check_place.log; exit 1)
 	python3 scripts/check_floorplan.py --global-placement --def $(BUILD)/gp.def --lef $(PNR_LEFS) --config flow/config.mk \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json
-	signoff run signoff/ifs.toml --early $(BUILD)/gp.def
+	signoff run $(EARLY_CONFIG) --early $(BUILD)/gp.def --out $(EARLY_OUT)
 	$(MAKE) equivalence
 
 # The netlist of the last placed step, against the RTL.
@@ -441,7 +455,7 @@ SCAN_SEED ?= 1
 # Spare scan flops that stay off the chains, with clock, scan enable and scan input tied low
 SCAN_OFF_CHAIN ?=
 SCAN_TRACE = python3 scripts/scan_shift.py --report $(SCAN_REPORT) --liberty $(PNR_LIBS) \
-	  --macro-liberty $(MACRO_LIBS) --cells $(wildcard tb/cells/*.sv) --models $(wildcard tb/models/*.sv) \
+	  --macro-liberty $(MACRO_LIBS) --cells $(wildcard tb/cells/*.sv lp/cells/*.sv) --models $(wildcard tb/models/*.sv) \
 	  --testbench tb/ifs_scan_tb.sv
 
 .PHONY: scan-shift scan-shift-spares-fail
@@ -513,13 +527,24 @@ activity-fail-%:
 	! tail -1 $(ACTIVITY)/$*/sim.log | grep -q '^BENCH PASS'
 	@echo "$*: $$(grep -m1 '^ERROR' $(ACTIVITY)/$*/sim.log)"
 
-# The landing check: function and coverage, model, reset states, the activity checks, the flow through
-# global placement with its checks and the scan shift; release 1.1's bench on its patched RTL and on release
-# 1.0's; the chain of layouts that release 1.4 starts from (releases 1.0 to 1.3, built but not checked here);
-# and release 1.4 with its bench and failing case, the table, spare and layer checks, the own checks, scan
-# shift, equivalence and package. make signoff runs every check of every release.
-ci: function model-test reset-x activity activity-fail ci-place scan-shift eco-bench eco-bench-fail spares-final \
-  eco2-route
+# The landing check: the lock, design, bench, mutants and coverage of release 1.5's RTL, the model, the reset
+# states and the activity checks; release 1.5's flow through global placement with its checks, the
+# equivalence of the placed netlist and the early sign-off run, and the scan shift of the placed netlist;
+# the macro clock monitor with its cases and failing copies; and the benches of releases 1.0 to 1.4 with
+# their failing cases. Layouts past placement, their checks and every full sign-off run are left to make
+# signoff.
+ci: lp-function model-test reset-x activity activity-fail lp-ci-place lp-ci-scan-shift lp-macro-clocks \
+  lp-macro-clocks-fail lp-macro-cases lp-macro-cases-fail lp-macro-scan-fail lp-macro-netlist older-benches
+
+.PHONY: lp-function lp-ci-place lp-ci-scan-shift
+lp-function: lp-src
+	signoff run signoff/ifs_lp.toml --only lock,design,bench,mutants,coverage --out build/signoff/lp-function
+
+lp-ci-place: lp-src eco-final
+	$(LP_BASE_MAKE) ci-place EARLY_CONFIG=signoff/ifs_lp.toml EARLY_OUT=build/signoff/lp-early
+
+lp-ci-scan-shift: lp-src eco-final
+	$(LP_BASE_MAKE) scan-shift
 
 # Release 1.4 on release 1.3's layout, with the checks that its configuration does not make.
 .PHONY: eco2-route
@@ -1198,3 +1223,265 @@ eco2-spares-check-fail: $(ECO2_RESULTS)/6_final.def $(ECO2_STATES) $(ECO2_TABLE_
 
 # RELEASE 1.4 PACKAGE
 $(eval $(call package_rules,1.4,$(ECO2),eco2-views))
+
+# RELEASE 1.5: POWER RECOVERY OF THE 1.2 GHZ GRADE
+# The RTL change is a patch in lp/ on top of release 1.1's and 1.4's, applied to a copy under build/lp/src
+# whose design.json names the copy's files; the bench, model and vectors are release 1.4's, unchanged. The
+# layout is a new spin of the grade in two sub-makes with the settings of flow/lp_1g2.mk: build/lp/base
+# from synthesis to a routed, filled layout, and build/lp/flow, which adds release 1.3's spare groups to its
+# free sites and runs the routed ECO, fill and final stages again.
+LP_SETTINGS := flow/lp_1g2.mk
+LP := build/lp
+LP_SRC := $(LP)/src
+LP_PATCHES := $(sort $(wildcard lp/*.patch))
+LP_BASE_FLOW := $(LP)/base/flow
+LP_BASE_RESULTS := $(CURDIR)/$(LP_BASE_FLOW)/results/asap7/$(TOP)/base
+LP_FLOW := $(LP)/flow
+LP_RESULTS := $(CURDIR)/$(LP_FLOW)/results/asap7/$(TOP)/base
+LP_REPORTS := $(CURDIR)/$(LP_FLOW)/reports/asap7/$(TOP)/base
+LP_BASE_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BASE_FLOW) DIGESTS=$(LP)/base/digest \
+  RTL_LIST=$(LP_SRC)/rtl/files.f GRADE_SETTINGS=$(LP_SETTINGS)
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_FLOW) DIGESTS=$(LP)/digest RTL_LIST=$(LP_SRC)/rtl/files.f \
+  GRADE_SETTINGS=$(LP_SETTINGS) SPARE_TABLE=$(SPARE_TABLE_FILE) SPARE_START=$(LP_BASE_RESULTS)/6_final.odb \
+  FLOORPLAN_DIR=$(LP_BASE_FLOW)/floorplan STAGES_DIR=$(LP_BASE_FLOW)/synth \
+  SCAN_REPORT=$(CURDIR)/$(LP_BASE_FLOW)/reports/asap7/$(TOP)/base/scan_chains.txt SCAN_OFF_CHAIN='spare_*'
+
+.PHONY: lp-src lp-synth lp-place lp-cts lp-grt lp-base lp-final
+lp-src: $(LP_SRC)/design.json
+
+$(LP_SRC)/design.json: $(ECO2_SRC)/design.json $(call digest,lp_src,$(LP_PATCHES))
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_SRC)/tests $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -p1 -s -N -d $(LP_SRC) -i $(CURDIR)/$$patch || exit 1; done
+	sed -i 's|^$(ECO2_SRC)/|$(LP_SRC)/|' $(LP_SRC)/rtl/files.f
+	python3 -c "import json, sys; rtl = [line.strip() for line in open(sys.argv[3] + '/rtl/files.f') if line.strip()]; \
+	  text = open(sys.argv[1]).read().replace(sys.argv[2] + '/', sys.argv[3] + '/'); design = json.loads(text); \
+	  design['files'] = rtl; json.dump(design, open(sys.argv[3] + '/design.json', 'w'), indent=2)" \
+	  $(ECO2_SRC)/design.json $(ECO2_SRC) $(LP_SRC)
+
+# The patched copy through release 1.2's synthesis script and settings, and the layout stages of the spin.
+lp-synth lp-place lp-cts lp-grt: lp-%: $(LP_SRC)/design.json $(ECO_RESULTS)/6_final.def
+	$(LP_BASE_MAKE) $(subst grt,grt,$*)
+
+lp-base: $(LP_SRC)/design.json $(ECO_RESULTS)/6_final.def
+	$(LP_BASE_MAKE) final
+
+lp-final: lp-base
+	$(LP_MAKE) final
+
+# RELEASE 1.5 CHECKS
+# The own checks of the routed layout, the scan shift, the equivalence of the final netlist with the patched
+# RTL and the hand-off views, all in the spin's sub-make at the grade's period.
+.PHONY: lp-own-checks lp-scan-shift lp-equivalence lp-equivalence-fail lp-views lp-picture lp-signoff-run
+lp-own-checks: lp-src
+	$(LP_MAKE) CHECK_DIR=$(LP)/checks $(LP)/checks/clock_final.txt $(LP)/checks/clock_final_fast.txt \
+	  loops-check final-check
+
+lp-scan-shift: lp-src
+	$(LP_MAKE) scan-shift-final
+	$(LP_MAKE) SCAN_DIR=$(LP_FLOW)/scan_final SCAN_ODB=$(LP_RESULTS)/6_final.odb scan-shift-spares-fail
+
+lp-equivalence: lp-src
+	$(LP_MAKE) final-equivalence
+
+lp-equivalence-fail: lp-src
+	$(LP_MAKE) final-equivalence-fail
+
+lp-views: lp-src
+	$(LP_MAKE) VIEWS=$(LP)/views VIEW_CHECK=$(LP)/view-check views
+
+# The routed GDS of release 1.5, metal layers M2 to M7, for the README.
+lp-picture: lp-src
+	$(LP_MAKE) PICTURE=doc/img/routed-lp.png picture
+
+lp-signoff-run: lp-src package-1.5
+	$(LP_MAKE) final
+	signoff run signoff/ifs_lp.toml --out build/signoff/ifs_lp
+
+# SPARE CHECK OF RELEASE 1.5
+# Release 1.3's rules on the spare groups of the new spin: the same table, every group complete, inputs
+# tied, outputs open, dont_touch kept and every register within reach.
+LP_CHECKS := $(LP)/checks
+LP_STATES := $(LP_CHECKS)/spare_states.txt
+
+.PHONY: lp-spares-check
+$(LP_STATES): $(LP_RESULTS)/6_final.odb flow/report_spares.tcl
+	mkdir -p $(dir $@)
+	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/report_spares.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+lp-spares-check: $(LP_RESULTS)/6_final.def $(LP_STATES) scripts/check_spares.py
+	$(SPARES_CHECK) --def $< --table $(SPARE_TABLE_FILE) --states $(LP_STATES) | tee $(LP_CHECKS)/spares.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# RELEASE 1.5 PACKAGE
+$(eval $(call package_rules,1.5,$(LP),lp-views))
+
+# RELEASE 1.5 MACRO CLOCK CHECKS
+# The workload on the patched RTL with lp/macro_clock_check.sv bound into the bench: each macro's clock pin
+# must rise at a core edge exactly when its ce_in is high before it, and the log gives each macro's duty. Two
+# copies of the curve table's wrapper must fail it, each with its own message: the gate's enable tied high,
+# which the bench passes, and the enable a cycle late through a register of its own.
+
+LP_CLOCK_BENCH := lp/cells/ICGx4_ASAP7_75t_L.sv $(LP_SRC)/tb/cells/ICGx1_ASAP7_75t_L.sv \
+  $(LP_SRC)/tb/models/fakeram7_128x64.sv $(LP_SRC)/tb/models/fakeram_256x128.sv $(LP_SRC)/tb/ifs_tb.sv \
+  lp/macro_clock_check.sv
+LP_CLOCK_LOG := $(LP_CHECKS)/clocks/sim.log
+LP_CLOCK_FAULTS := curve_open curve_late
+lp_fault_edit_curve_open := s/\.en\( *\)(ce_macro)/.en\1(1'b1)/
+lp_fault_message_curve_open := u_curve_table at .*: clocked without its enable
+lp_fault_edit_curve_late := s/\.en\( *\)(ce_macro)/.en\1(ce_late)/; \
+  s/^  ifs_macro_clock_gate u_clock_gate (/  logic ce_late;\n  always_ff @(posedge clk) ce_late <= ce_macro;\n\n&/
+lp_fault_message_curve_late := u_curve_table at .*: enabled at the core edge but not clocked
+
+.PHONY: lp-macro-clocks lp-macro-clocks-fail
+lp-macro-clocks: $(LP_SRC)/design.json
+	rm -rf $(LP_CHECKS)/clocks && mkdir -p $(LP_CHECKS)/clocks
+	{ cat $(LP_SRC)/rtl/files.f; printf '%s\n' $(LP_CLOCK_BENCH); } >$(LP_CHECKS)/clocks/files.f
+	$(call bench_sim,$(LP_CHECKS)/clocks,workload,$(LP_SRC)/tests/cases) || (tail -20 $(LP_CLOCK_LOG); exit 1)
+	grep -e '^BENCH' -e '^macro clock' -e '^MACRO CLOCKS' $(LP_CLOCK_LOG)
+	grep -q '^BENCH PASS' $(LP_CLOCK_LOG) && grep -qx 'MACRO CLOCKS PASS' $(LP_CLOCK_LOG)
+
+lp-macro-clocks-fail: $(addprefix lp-macro-clocks-fail-,$(LP_CLOCK_FAULTS))
+
+lp-macro-clocks-fail-%: $(LP_SRC)/design.json
+	rm -rf $(LP_CHECKS)/$* && mkdir -p $(LP_CHECKS)/$*
+	sed "$(lp_fault_edit_$*)" $(LP_SRC)/rtl/ifs_sram_128x64.sv >$(LP_CHECKS)/$*/ifs_sram_128x64.sv
+	! cmp -s $(LP_SRC)/rtl/ifs_sram_128x64.sv $(LP_CHECKS)/$*/ifs_sram_128x64.sv
+	{ sed 's|^$(LP_SRC)/rtl/ifs_sram_128x64.sv$$|$(LP_CHECKS)/$*/ifs_sram_128x64.sv|' $(LP_SRC)/rtl/files.f; \
+	  printf '%s\n' $(LP_CLOCK_BENCH); } >$(LP_CHECKS)/$*/files.f
+	grep -qx '$(LP_CHECKS)/$*/ifs_sram_128x64.sv' $(LP_CHECKS)/$*/files.f
+	! $(call bench_sim,$(LP_CHECKS)/$*,workload,$(LP_SRC)/tests/cases)
+	grep -q '^MACRO CLOCKS FAIL' $(LP_CHECKS)/$*/sim.log || (tail -20 $(LP_CHECKS)/$*/sim.log; exit 1)
+	grep -m1 -e '$(lp_fault_message_$*)' $(LP_CHECKS)/$*/sim.log
+	@echo "$*: $$(grep -m1 '^BENCH' $(LP_CHECKS)/$*/sim.log), $$(grep '^MACRO CLOCKS' $(LP_CHECKS)/$*/sim.log)"
+
+# Each macro's clk pin on the GCLK net of its own gate (an ICGx4 or stronger, SE tied low) and nothing else,
+# in the patched synthesis or any netlist given as LP_MACRO_NETLIST. Release 1.4's final netlist, whose
+# macros have plain buffers, must fail on all nine, and a copy of the synthesis with one macro's clk moved
+# to its gate's input on that one.
+LP_MACRO_NETLIST ?= $(LP_BASE_FLOW)/synth/ifs.v
+LP_BYPASSED_MACRO := u_src_w1_m1
+
+.PHONY: lp-macro-netlist lp-macro-netlist-final lp-macro-netlist-fail
+lp-macro-netlist:
+	python3 scripts/check_macro_clocks.py $(LP_MACRO_NETLIST)
+
+lp-macro-netlist-final: lp-src
+	$(LP_MAKE) $(LP_FLOW)/final.v
+	python3 scripts/check_macro_clocks.py $(LP_FLOW)/final.v
+
+lp-macro-netlist-fail:
+	rm -rf $(LP_CHECKS)/netlist && mkdir -p $(LP_CHECKS)/netlist
+	python3 scripts/check_macro_clocks.py $(ECO2_RESULTS)/6_final.v >$(LP_CHECKS)/netlist/release_1.4.txt; \
+	  test $$? -eq 1 || (cat $(LP_CHECKS)/netlist/release_1.4.txt; exit 1)
+	test $$(grep -c '^FAIL u_.*driven by no clock gate' $(LP_CHECKS)/netlist/release_1.4.txt) -eq 9
+	echo "release 1.4: $$(tail -1 $(LP_CHECKS)/netlist/release_1.4.txt)"
+	sed '/\\$(LP_BYPASSED_MACRO)\.u_macro /,/);/s/\.clk([^)]*)/.clk(clk)/' $(LP_BASE_FLOW)/synth/ifs.v \
+	  >$(LP_CHECKS)/netlist/bypassed.v
+	! cmp -s $(LP_BASE_FLOW)/synth/ifs.v $(LP_CHECKS)/netlist/bypassed.v
+	python3 scripts/check_macro_clocks.py $(LP_CHECKS)/netlist/bypassed.v >$(LP_CHECKS)/netlist/bypassed.txt; \
+	  test $$? -eq 1 || (cat $(LP_CHECKS)/netlist/bypassed.txt; exit 1)
+	grep '^FAIL' $(LP_CHECKS)/netlist/bypassed.txt
+	test "$$(grep '^FAIL u_' $(LP_CHECKS)/netlist/bypassed.txt | cut -d' ' -f2)" = $(LP_BYPASSED_MACRO).u_macro
+	grep -q '^FAIL $(LP_BYPASSED_MACRO)\.u_macro .*gate is bypassed' $(LP_CHECKS)/netlist/bypassed.txt
+
+# Each macro's power in the sign-off table of release 1.5 against its fixed power, leakage, clock at the
+# duty measured by lp-macro-clocks and an allowance for its other pins. Release 1.4's table with those
+# duties, its macros clocked every cycle, must fail on all nine.
+LP_POWER_TABLE ?= build/signoff/ifs_lp/power/instances.tsv
+LP_POWER_TABLE_1_4 ?= build/signoff/ifs_eco2/power/instances.tsv
+LP_POWER_PERIOD_PS := 833.3
+LP_MACRO_POWER = python3 scripts/check_macro_power.py --duty $(LP_CLOCK_LOG) --limits signoff/ifs.limits.toml \
+  --liberty $(MACRO_LIBS) --period-ps $(LP_POWER_PERIOD_PS)
+
+.PHONY: lp-macro-power lp-macro-power-fail
+lp-macro-power: lp-macro-clocks
+	$(LP_MACRO_POWER) $(LP_POWER_TABLE)
+
+lp-macro-power-fail: lp-macro-clocks
+	mkdir -p $(LP_CHECKS)/power
+	$(LP_MACRO_POWER) $(LP_POWER_TABLE_1_4) >$(LP_CHECKS)/power/release_1.4.txt; \
+	  test $$? -eq 1 || (cat $(LP_CHECKS)/power/release_1.4.txt; exit 1)
+	test $$(grep -c '^FAIL u_' $(LP_CHECKS)/power/release_1.4.txt) -eq 9
+	grep -e '^FAIL u_curve_table' -e '^MACRO POWER' $(LP_CHECKS)/power/release_1.4.txt
+
+# RELEASE 1.5 MACRO CLOCK CASES
+# The macro clock check on every sign-off run of the bench, and once more on the core_reset run with
+# scan_en forced high in every core reset of six edges or more (+macro_scan). Each run prints how often it
+# met each case, and lp/macro_cases.awk adds them up: every run must pass the bench and the check, and
+# every case must be seen. Only the curve table is written in the cycle after a read. The buffers never
+# are, since each belongs to one side at a time, so the summary also gives the closest write and read of
+# each kind. The workload alone meets no reset, so its summary must fail.
+LP_CASES := $(LP_CHECKS)/cases
+lp_comma := ,
+LP_CASE_RUNS := $(subst $(lp_comma),+,$(ECO2_BENCH_RUNS)) scan
+LP_SCAN_TEST := core_reset
+lp_case_tests = $(if $(filter scan,$(1)),$(LP_SCAN_TEST),$(subst +,$(lp_comma),$(1)))
+lp_case_plusargs = $(if $(filter scan,$(1)),+macro_scan)
+
+.PHONY: lp-macro-cases lp-macro-cases-fail lp-macro-scan-fail $(addprefix lp-macro-case-,$(LP_CASE_RUNS))
+lp-macro-cases: $(addprefix lp-macro-case-,$(LP_CASE_RUNS))
+	awk -f lp/macro_cases.awk $(addsuffix /sim.log,$(addprefix $(LP_CASES)/,$(LP_CASE_RUNS))) \
+	  >$(LP_CASES)/summary.txt; status=$$?; cat $(LP_CASES)/summary.txt; exit $$status
+
+# The run's verdict is left to the summary, which also reads its exit status and time.
+$(addprefix lp-macro-case-,$(LP_CASE_RUNS)): lp-macro-case-%: $(LP_SRC)/design.json
+	rm -rf $(LP_CASES)/$* && mkdir -p $(LP_CASES)/$*
+	{ cat $(LP_SRC)/rtl/files.f; printf '%s\n' $(LP_CLOCK_BENCH) $(call lp_case_plusargs,$*); } \
+	  >$(LP_CASES)/$*/files.f
+	start=$$(date +%s.%N); \
+	  $(call bench_sim,$(LP_CASES)/$*,$(call lp_case_tests,$*),$(LP_SRC)/tests/cases); \
+	  echo $$? >$(LP_CASES)/$*/status; \
+	  awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f\n", end - start }' >$(LP_CASES)/$*/seconds
+	@echo "$*: $$(grep -m1 '^BENCH' $(LP_CASES)/$*/sim.log), $$(grep '^MACRO CLOCKS' $(LP_CASES)/$*/sim.log)"
+
+lp-macro-cases-fail: lp-macro-case-workload
+	awk -f lp/macro_cases.awk $(LP_CASES)/workload/sim.log >$(LP_CASES)/workload_alone.txt; \
+	  test $$? -eq 1 || (cat $(LP_CASES)/workload_alone.txt; exit 1)
+	! grep '^FAIL run' $(LP_CASES)/workload_alone.txt
+	grep -e '^FAIL case' -e '^MACRO CASES' $(LP_CASES)/workload_alone.txt
+	grep -qx 'FAIL case reset_in_traffic: never seen' $(LP_CASES)/workload_alone.txt
+
+# The scan run on a copy of the table's wrapper whose gate is opened by scan_en, as the datapath gates'
+# test enables are, must fail on the edges it lets through.
+LP_SCAN_FAULT := $(LP_CASES)/scan_open
+lp-macro-scan-fail: $(LP_SRC)/design.json
+	rm -rf $(LP_SCAN_FAULT) && mkdir -p $(LP_SCAN_FAULT)
+	sed 's/\.en\( *\)(ce_macro)/.en\1(ce_macro | scan_en)/' $(LP_SRC)/rtl/ifs_sram_128x64.sv \
+	  >$(LP_SCAN_FAULT)/ifs_sram_128x64.sv
+	! cmp -s $(LP_SRC)/rtl/ifs_sram_128x64.sv $(LP_SCAN_FAULT)/ifs_sram_128x64.sv
+	{ sed 's|^$(LP_SRC)/rtl/ifs_sram_128x64.sv$$|$(LP_SCAN_FAULT)/ifs_sram_128x64.sv|' $(LP_SRC)/rtl/files.f; \
+	  printf '%s\n' $(LP_CLOCK_BENCH) +macro_scan; } >$(LP_SCAN_FAULT)/files.f
+	grep -qx '$(LP_SCAN_FAULT)/ifs_sram_128x64.sv' $(LP_SCAN_FAULT)/files.f
+	! $(call bench_sim,$(LP_SCAN_FAULT),$(LP_SCAN_TEST),$(LP_SRC)/tests/cases)
+	grep -q '^MACRO CLOCKS FAIL' $(LP_SCAN_FAULT)/sim.log || (tail -20 $(LP_SCAN_FAULT)/sim.log; exit 1)
+	grep -m1 'macro scan hold at .*: u_curve_table clocked while scan_en is high' $(LP_SCAN_FAULT)/sim.log
+	@echo "scan_open: $$(grep -m1 '^BENCH' $(LP_SCAN_FAULT)/sim.log), $$(grep '^MACRO CLOCKS' $(LP_SCAN_FAULT)/sim.log)"
+
+# MACRO CLOCK TIMING OF RELEASE 1.5
+# A report, not a check (sign-off's slack, clock and electrical checks judge these figures): each macro's
+# gate, clock arrival at the gate and at the macro pin, transition at the pin, the enable's setup slack and
+# the worst setup and hold slack at the macro's inputs, at the slow and the fast corner.
+.PHONY: lp-macro-timing
+lp-macro-timing: $(LP_CHECKS)/macro_clocks_slow.txt $(LP_CHECKS)/macro_clocks_fast.txt
+	@cat $^
+
+$(LP_CHECKS)/macro_clocks_slow.txt: IFS_MACRO_LIBS = $(PNR_LIBS) $(MACRO_LIBS)
+$(LP_CHECKS)/macro_clocks_fast.txt: IFS_MACRO_LIBS = $(FAST_LIBS) $(MACRO_LIBS)
+$(LP_CHECKS)/macro_clocks_%.txt: $(LP_RESULTS)/6_final.odb flow/report_macro_clocks.tcl constraints/func.sdc
+	mkdir -p $(LP_CHECKS)
+	IFS_IN=$< IFS_OUT=$@ IFS_CORNER=$* IFS_LIBS="$(IFS_MACRO_LIBS)" IFS_CLK_PERIOD=$(GRADE_PERIOD) $(CHECK_RUN) \
+	  flow/report_macro_clocks.tcl >$@.log 2>&1 || (tail -5 $@.log; exit 1)
+
+# OLDER BENCHES
+# Release 1.0's bench on its RTL, and releases 1.1 to 1.4's on their patched copies (1.2 and 1.3 share
+# release 1.1's RTL at the grade's period).
+.PHONY: older-benches bench grade-bench
+older-benches: bench eco-bench eco-bench-fail grade-bench eco2-bench eco2-bench-fail
+
+bench:
+	signoff run signoff/ifs.toml --only lock,design,bench --out build/signoff/function-bench
+
+grade-bench: $(GRADE_SRC)/design.json
+	signoff run signoff/ifs_1g2.toml --only lock,design,bench --out build/signoff/grade-function
+

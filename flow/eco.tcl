@@ -48,6 +48,9 @@ load_parasitics $rules $spef
 set ::clock_tree_built 1
 read_sdc $::env(IFS_SDC)
 set_propagated_clock [all_clocks]
+# A layout may hold its slews under a tighter limit than the cells' (IFS_ECO_MAX_SLEW, in ps), for the
+# difference between this extraction and sign-off's.
+if {[info exists ::env(IFS_ECO_MAX_SLEW)]} { set_max_transition $::env(IFS_ECO_MAX_SLEW) [current_design] }
 
 # FIGURES
 proc figures {} {

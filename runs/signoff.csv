@@ -65,6 +65,24 @@ ifs_eco2,setup_slack_ns,0.033953
 ifs_eco2,synth_cells,38873
 ifs_eco2,timed_endpoints,28285
 ifs_eco2,wire_length_um,334665
+ifs_lp,bench_cycles_per_pair,1141.6
+ifs_lp,bench_cycles_per_pair_single,1136
+ifs_lp,bench_lanes,4
+ifs_lp,cell_area_um2,6692.31
+ifs_lp,core_area_um2,26271.1
+ifs_lp,die_area_um2,32277.1
+ifs_lp,excepted_endpoints,617
+ifs_lp,exceptions,20
+ifs_lp,hold_slack_ns,0.014127
+ifs_lp,max_delays_ns,11
+ifs_lp,pair_cycles_at_4_lanes,1141.6
+ifs_lp,pair_cycles_single_filter,1136
+ifs_lp,period_ns,0.8333
+ifs_lp,power_mw,58.355
+ifs_lp,setup_slack_ns,0.021954
+ifs_lp,synth_cells,39038
+ifs_lp,timed_endpoints,27071
+ifs_lp,wire_length_um,331142
 ifs_spares,bench_cycles_per_pair,1141.6
 ifs_spares,bench_lanes,4
 ifs_spares,cell_area_um2,6703.52
