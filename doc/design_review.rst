@@ -7,9 +7,11 @@ frozen 1.5:1 outline (specification, Floorplan) had a review of its own,
 which worked the row width, the channels' pins against their tracks, the
 clock's reach and the supply of the moved table, and gave six more
 (DR-22 to DR-27). The single-filter search of release 1.4 added five
-cases of its own (DR-28 to DR-32). Each has a fix in the
-specification or the interface description, and a testbench run or a flow
-run that shows it.
+cases of its own (DR-28 to DR-32). The power recovery of release 1.5 had
+a review of its plan, which gave five findings (DR-33 to DR-37), and the
+gated macro clocks bring six cases of their own (DR-38 to DR-43). Each has
+a fix in the specification or the interface description, and a testbench
+run or a flow run that shows it.
 
 High findings can corrupt, lose or misprice results in ordinary traffic, or
 miss a sign-off limit by far. Medium findings need a rarer event, or a later
@@ -306,3 +308,114 @@ extremes and random. Flow runs are named by what they check.
      - single_sizes and ctrl_switch (read-back of both CTRL bits, at reset
        and after writes)
      - passes (sign-off bench, release 1.4)
+   * - DR-33
+     - The grade's tree hooks take each macro's clock pin off its net and
+       give it a buffer of its own on the register tree, so the nine macro
+       gates would drive empty nets and the macros would run ungated.
+     - high
+     - Release 1.5 has hooks of its own (``flow/lp_cts_pre.tcl``,
+       ``flow/lp_post_cts.tcl``): each macro's gate takes the place of that
+       buffer, in the row below the macro and fed from the same net, and
+       drives the macro pin alone.
+     - make lp-macro-netlist-final (each macro pin on its own gate's
+       output in the final netlist), make lp-macro-power (each macro's power
+       in the sign-off report against its duty); both seen failing on
+       release 1.4's netlist and report
+     - passes (release 1.5)
+   * - DR-34
+     - An ICGx1 gate cannot drive a macro clock pin within the macro's
+       227 ps transition limit, the resizer does not size clock gates, and
+       a one-sink net gets no tree buffer.
+     - high
+     - The macro gate is a wrapper of its own, ``ifs_macro_clock_gate``,
+       with the kit's ICGx4.
+     - make lp-macro-timing (transition, arrival and hold at each macro),
+       make lp-own-checks (insertion and skew with the macro pins), sign-off
+       electrical, clocks and slack checks
+     - passes (release 1.5): 64 to 68 ps of transition at SS, hold at the macro
+       inputs 15.2 ps or more at FF
+   * - DR-35
+     - The bench's activity checks count the macros' enables inside the
+       locked bench, so a gate enable tied high leaves them unchanged.
+     - medium
+     - ``lp/macro_clock_check.sv``, bound beside the locked bench, counts
+       each macro's clock-pin edges against its enable sampled before each
+       edge and reports each macro's duty; sign-off's power run reads the
+       final netlist's activity.
+     - make lp-macro-clocks, and lp-macro-clocks-fail (enable tied high,
+       which the bench passes; enable a cycle late)
+     - passes (release 1.5)
+   * - DR-36
+     - CI was measured against 28 minutes, not the 20 minutes that the
+       requirements give it, and release 1.5 to GDS would not fit.
+     - medium
+     - CI runs release 1.5's RTL checks, its flow to global placement with
+       the equivalence of the placed netlist and the early sign-off run,
+       the macro clock checks and the older releases' benches; the rest is
+       left to make signoff.
+     - .ci/run, timed alone
+     - passes (release 1.5)
+   * - DR-37
+     - Power goals of 45 mW for the macros and 67 mW in all would still
+       pass with one macro gate stuck open (2.4 to 3.0 mW more).
+     - medium
+     - The goals are 42.5 mW and 62.5 mW, and each macro's power is held to
+       its measured duty.
+     - sign-off goals, make lp-macro-power
+     - passes (release 1.5)
+   * - DR-38
+     - The first access after an idle stretch finds the gate's latch
+       closed and loses its edge.
+     - high
+     - The gate's latch takes the enable while the clock is low, so the
+       edge that samples a new enable is passed.
+     - make lp-macro-cases (case ``first_after_idle``, every bench run)
+     - passes (release 1.5)
+   * - DR-39
+     - A write and a read of one macro in adjacent cycles share or lose a
+       gated pulse.
+     - medium
+     - Each pulse belongs to the edge that samples the enable, so adjacent
+       accesses get one edge each.
+     - make lp-macro-cases (case ``write_read_adjacent``: the curve table,
+       in reload; the buffer macros are never written and read closer than
+       two cycles)
+     - passes (release 1.5)
+   * - DR-40
+     - At the ping-pong swap the loader's writes to one buffer and the
+       sequencer's reads of the other clock the wrong macros.
+     - medium
+     - Each macro has its own gate on its own enable.
+     - make lp-macro-cases (cases ``ping_pong_swap`` and
+       ``buffer_handover``)
+     - passes (release 1.5)
+   * - DR-41
+     - A curve-table write while its band is idle and the other band is in
+       use is not clocked into the table.
+     - medium
+     - The table's gate takes the table's enable, which the write raises.
+     - make lp-macro-cases (case ``table_write_band_idle``, reload and
+       ring_reset)
+     - passes (release 1.5)
+   * - DR-42
+     - A core or ring reset in traffic leaves a gate's latch with an
+       unknown or stale enable, and the first access after reset is lost.
+     - medium
+     - The gate keeps no state past one cycle: its latch follows the
+       enable whenever the clock is low, so the first edge after a reset
+       passes exactly when the enable is high.
+     - make lp-macro-cases (cases ``reset_in_traffic``,
+       ``ring_reset_in_traffic``, ``first_after_reset``)
+     - passes (release 1.5)
+   * - DR-43
+     - Scan shift clocks the macros and corrupts their contents, or the
+       return to functional mode loses the first access.
+     - medium
+     - The gate's test enable is tied low and the wrappers hold the
+       enables low while ``scan_en`` is high, so the macros get no edge in
+       shift.
+     - make lp-macro-cases (case ``scan_hold``, ``scan_en`` held high in
+       every core reset of the core_reset run, then the run's checks),
+       lp-macro-scan-fail, make lp-scan-shift (every chain, memories
+       unchanged)
+     - passes (release 1.5)

@@ -8,6 +8,36 @@ Figures come from the routed run ``route-3`` and its sign-off run
 release record ``runs/release-1.0.rst`` repeats them for the released
 commit.
 
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of release 1.4's function at the same 833.3 ps
+(``runs/power-1.rst``). For the top level it differs in these points.
+
+- Function, registers, ports, pin shapes, pin order and outline are
+  release 1.4's: every result and cycle count is the same in both searches,
+  and sign-off's frozen check found ports, pins, pin order and outline
+  unchanged against release 1.4's DEF. Cells, tree and routing are new, so
+  the masks are all new.
+- Each SRAM macro is clocked through a clock gate of its own, enabled by
+  its chip enable, so an idle macro draws no clock power. Nothing of this
+  is seen at the ports.
+- Power on the workload at TT falls from 83.7 to 58.4 mW (sign-off run
+  ``signoff-lp1``): 39.6 mW in the macros (release 1.4: 64.7 mW), 8.4 mW
+  sequential, 5.4 mW combinational and 4.9 mW in the clock tree; 16.4 mW
+  internal, 6.7 mW switching and 1.25 mW leakage. The static drop falls
+  from 0.97% to 0.41% per rail, computed at that power.
+- The macros' clock pins arrive later, behind the gates: 311 to 334 ps at
+  SS and 182 to 195 ps at FF (release 1.4: 292 to 316 ps and 173 to 191 ps).
+  Insertion and skew at SS are 334.1 and 58.1 ps (own check).
+- Port timing: the mean clock arrival at the registers at SS is 267.3 ps
+  (release 1.4: 266.6 ps) and the port skew 8.4 ps (15.4 ps), so the view
+  SDCs move by under 1 ps. Inside the block the worst input path
+  (``res_ready``) meets setup at SS with 22.0 ps, against 34.0 ps for the
+  worst path of release 1.4, because the repairs now stop at sign-off's
+  slack; hold at FF is 14.1 ps.
+- The views and package are release 1.5's own (``handoff/1.5/``).
+
 Release 1.4
 -----------
 
@@ -129,7 +159,8 @@ placed cells                           42,264             44,157
 
 Both power figures come from sign-off's workload run at the release's own
 period. Of the grade's 83.7 mW, the nine macros take 64.7 mW (1.1:
-59.8 mW), since they are read as often in fewer nanoseconds.
+59.8 mW): each macro's model draws its clock pin's energy on every cycle,
+and the cycles are shorter.
 
 Release 1.1
 -----------
@@ -208,9 +239,13 @@ latest arrival rather than the mean.
 
 Two parts of the views rest on estimates. The macros' timing views are
 typical only, so every path into or out of a macro is derated by 10% either
-way at SS and FF but not characterized there. Macro power is the plan's
-figure (4 mW for each 256x128 macro, 2 mW for the table), so the power and
-IR figures below rest on it.
+way at SS and FF but not characterized there. The macro power in every
+release's figures is the models' own power (the clock pin's 1.345 pJ an
+edge, their leakage and their data and address pins) plus the plan's 4 mW
+for each 256x128 macro and 2 mW for the table, which sign-off adds to each
+instance; the IR drop is computed at that power. In releases 1.0 to 1.4
+every macro is clocked on every cycle, which is 2.7 mW a macro at 1.0 GHz
+and 3.2 mW at 833.3 ps; in release 1.5 only in the cycles it is accessed.
 
 Pins
 ----
@@ -288,8 +323,9 @@ um, 30 shapes for each rail). The static drop inside the block, with every
 M9 shape fed, is 0.82% on VDD and 0.87% on VSS at TT on the sustained
 workload (signoff-2), worst at the curve table. That uses less than half of
 the 2% budget per rail, and the top's own drop adds to it. Power on the
-workload is 76.1 mW at TT, of which 59.8 mW is the plan's figure for the
-nine macros.
+workload is 76.1 mW at TT, of which 59.8 mW is the nine macros: 34 mW of
+the plan's figure and the rest their models' own clock, leakage and pin
+power. Release 1.5's power and drop are given in its section above.
 
 Scan
 ----

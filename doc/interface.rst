@@ -197,6 +197,13 @@ so the node keeps the message and ring traffic through this node waits with
 it. A host that reloads a band in use therefore stalls the ring until the
 band is idle.
 
+From release 1.5 the table, like every macro, is clocked only in a cycle in
+which it is enabled. A table write still takes the first cycle with no curve
+read, and its edge is the write's own, so the order and timing above are
+unchanged. Nothing at the ports or in the registers differs from release
+1.4: the gating changes when the macros draw clock power, not when they are
+read or written (specification, Memories).
+
 Loading and search
 ~~~~~~~~~~~~~~~~~~
 

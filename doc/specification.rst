@@ -377,6 +377,15 @@ on ``rd_out`` in a cycle without ``ce_in``, so read data is captured into a
 register in the cycle after the read. The wrappers hold ``ce_in`` and
 ``we_in`` low while ``scan_en`` is high.
 
+From release 1.5 each wrapper clocks its macro through a gate of its own
+(``ifs_macro_clock_gate``, the kit's ICGx4), enabled by the macro's
+``ce_in``. The macro's clock pin rises at an edge of ``clk`` exactly when
+``ce_in`` is high just before that edge, so every access happens in the
+same cycle as before and an idle macro draws no clock power. A macro then
+keeps ``rd_out`` through its idle cycles instead of driving X, which
+nothing reads. The gate's latch takes the enable while ``clk`` is low, so
+the enable must arrive before the rising edge, as ``ce_in`` already must.
+
 Unit boundaries
 ~~~~~~~~~~~~~~~
 
@@ -607,6 +616,16 @@ macro ``IFS_ACTIVITY_CHECKS`` is defined.
 The gate's test enable is ``scan_en``, so every flop is clocked in shift. The
 gated nets are listed for the tree builder (see Clock tree).
 
+The nine macro gates of release 1.5 are not among the 40. Each drives one
+macro clock pin and nothing else, with no tree below it, so it is an ICGx4:
+an ICGx1 was estimated at about 270 ps of transition at the pin at SS, over
+the macro's 227 ps limit, and the repairs do not size clock gates. The test
+enable is tied low, because the macros are on no chain and their enables
+are held low in shift, so they see no clock edge while ``scan_en`` is high.
+On the workload the macros are clocked in these shares of the cycles
+(``make lp-macro-clocks``): 21.5% for each reference bank, 10.8% for each
+source macro and 4.7% for the curve table.
+
 Memory reads
 ~~~~~~~~~~~~
 
@@ -650,7 +669,8 @@ Scan
 - No chain ends on the first stage of a synchronizer.
 - The memory wrappers hold ``ce_in`` and ``we_in`` low while ``scan_en`` is
   high. A shift neither reads nor writes a macro, and the curve table
-  survives it.
+  survives it. From release 1.5 the macro gates, whose test enable is tied
+  low, also stop the macros' clocks in shift.
 - The flow's constraints leave ``scan_en`` free, so shift paths behind the
   clock gates get hold repair. Sign-off checks hold in shift at the fast
   corner.
@@ -855,6 +875,13 @@ it:
   register tree; the macros' pins then sit at the leaves' depth. On
   extracted wires at SS they arrive 299 ps on average, against 280 ps at
   the registers and 282 ps at the gated registers (route-3).
+- In release 1.5 ``flow/lp_cts_pre.tcl`` and ``flow/lp_post_cts.tcl`` do
+  the same with each macro's gate in place of its buffer: the gate's clock
+  input comes off the net before the tree and joins the same parent net
+  after it, in the row below the macro, and the gate drives the macro pin.
+  The gate is about 20 ps slower than the buffer it replaces, so the
+  macros' pins arrive 311 to 334 ps at SS on the flow's extraction (``make
+  lp-macro-timing``).
 
 Power
 -----
@@ -877,6 +904,17 @@ total                           85 mW
 
 At 0.7 V, 85 mW is 121 mA. A drop of 14 mV on each rail allows about
 0.115 ohm from the supply points to the farthest cell, rail by rail.
+
+Sign-off's power figure of each release counts, for each macro, the
+model's own power (its clock pin's 1.345 pJ an edge, its leakage of 0.13
+mW and its data and address pins) on top of the plan's 4 mW (2 mW for the
+table), and the IR drop is computed at that power. Up to release 1.4 every
+macro is clocked on every cycle, so its model draws 2.7 mW of clock at 1.0
+GHz and 3.2 mW at 833.3 ps, busy or not: the macros took 59.8 mW of release
+1.1's 76.1 mW and 64.7 mW of release 1.4's 83.7 mW. From release 1.5 each
+macro is clocked only in the cycles in which it is enabled (see Clock
+gating), and on the workload at 833.3 ps they draw 39.6 mW of 58.4 mW, with
+a drop of 0.41% on each rail (run ``signoff-lp1``).
 
 Budgets
 -------

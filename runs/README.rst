@@ -25,6 +25,13 @@ g4, signoff-4                 9eef265  sign-off   +34.0     0         +10.4     
 release-1.2                   4d3b6a2  sign-off   +34.0     0         +10.4     1, free    0      44,157   6,588
 s1 (spares), signoff-s1       bc5f381  sign-off   +34.0     0         +10.4     not read   0      45,217   6,704
 release-1.3                   446c669  sign-off   +34.0     0         +10.4     not read   0      45,217   6,704
+release-1.4                   229ea5f  sign-off   +34.0     0         +10.4     not read   0      45,217   6,704
+p1 (1.5, gates, timer)        8ad62f0  sign-off   +23.0     0         +14.1     not read   0      45,424   6,689
+p2, signoff-lp1               8ad62f0  sign-off   +22.0     0         +14.1     not read   0      45,467   6,692
+r2 (Vt pass, own slack)       8ad62f0  sign-off   +30.1     0         +9.2      not read   -      45,688   6,751
+r3 (Vt pass, logic)           8ad62f0  sign-off   +21.4     0         +6.2      not read   -      45,499   6,695
+r4 (Vt pass, logic and tree)  8ad62f0  sign-off   +14.8     0         +9.9      not read   -      45,656   6,704
+r5 (Vt pass, tree)            8ad62f0  sign-off   +10.0     0         +13.1     not read   -      45,795   6,712
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
 From route-1 on, WNS and hold are sign-off's (extracted, propagated
@@ -43,7 +50,14 @@ outline and the ECO stage, with its sign-off run), ``release-1.0.rst``
 to g4; g1 to g3 were made on the working tree with the settings each names,
 which commit ``9eef265`` holds in their final form, and their timing is at
 833.3 ps), ``spares-1.rst`` (release 1.3, spare cells in release 1.2's
-routed database, with the two timers and the hand-off package). In
+routed database, with the two timers and the hand-off package),
+``eco-2.rst`` (release 1.4, the metal-only ECO) and ``power-1.rst``
+(release 1.5, gated macro clocks and repairs on sign-off's timer; p1 ran on
+the working tree before its routed slew limit, and r2 to r5 on the working
+tree with the threshold pass that commit ``8ad62f0`` holds, off by default
+(r2 with an earlier form of it that judged each cell by its own slack),
+their sign-off runs limited to power, slack, electrical, size and
+placement, and r2's area from the own check). In
 route-3, overflow counts the edges over the derated capacity, each with free
 tracks; the ECO runs route their touched nets incrementally and report no
 overflow figure.
