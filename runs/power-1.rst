@@ -269,6 +269,19 @@ signoff/ifs_lp.toml --only gatesim`` then passed on the same files::
     PASS  frozen       4 of 4 items passed
     PASS  rebuilt      13 of 13 items passed
 
+Release run: from a clean checkout of the release commit ``af2e857``
+beside the specification's lock, ``make signoff`` rebuilt releases 1.0 to
+1.5 and passed in 76 min 0 s: SIGNOFF PASS on ``ifs`` (29 checks),
+``ifs_eco1`` (30), ``ifs_1g2`` (30), ``ifs_spares`` (31), ``ifs_eco2`` (31)
+and ``ifs_lp`` (31), each with "0 of 39 locked files are missing or
+changed" and "0 pending rows are not on the locked list", and every own
+check, failing case, view check, package comparison and macro check
+passing. The final DEFs are ``d563b62a``, ``1fe0c1c6``, ``58cebabf``,
+``1d43334a`` and ``a50c5cc9`` (releases 1.0 to 1.4, unchanged) and
+``ae28d140`` (release 1.5, the layout of ``signoff-lp1``, so its figures
+stand). ``signoff run signoff/ifs_lp.toml --release``: SIGNOFF PASS, 31
+checks, nothing open (8 min 4 s).
+
 Own checks on the same layout (``make lp-own-checks``, ``lp-macro-timing``,
 ``lp-spares-check``, ``lp-scan-shift``, ``lp-equivalence`` and their
 failing cases): all pass; the final netlist is EQUIVALENT to the patched
@@ -285,7 +298,10 @@ setup func SS / TT / FF                +34.0 / +94.6 /    +22.0 / +89.3 /
                                        +123.9 ps          +123.5 ps
 hold func FF / TT / SS                 +10.4 / +19.1 /    +14.1 / +21.2 /
                                        +26.8 ps           +28.5 ps
-setup shift SS, hold shift FF          +502.0, +10.4 ps   +514.0, +14.1 ps
+setup shift SS / TT / FF               +502.0 / +648.3 /  +514.0 / +658.3 /
+                                       +729.5 ps          +738.4 ps
+hold shift FF / TT / SS                +10.4 / +16.4 /    +14.1 / +21.3 /
+                                       +26.9 ps           +33.3 ps
 one-cycle loops SS (setup)             +111.6 ps          +90.8 ps
 one-cycle loops FF (hold)              +20.5 / +17.1 ps   +16.2 / +18.3 ps
 insertion / skew SS (own)              315.5 / 49.6 ps    334.1 / 58.1 ps
