@@ -9,13 +9,16 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 from lefdef import plain, read_def, read_lef  # noqa: E402
 
-# Outline frozen with the RTL (LANES = 4): 5,383 um2 of cells and 11,597 um2 of macros at 54% give a core
-# of 1.5:1, rounded up to whole sites and rows. A later netlist must not move it.
-CORE_WIDTH = 217.188    # 4,022 sites of 0.054 um
-CORE_HEIGHT = 144.99    # 537 rows of 0.27 um
-CHANNEL = 15.0          # between the two macros of a pair
+# OUTLINES
+# Each frozen with its first synthesis: cells and macros at 54% give a core of 1.5:1, rounded up to whole
+# sites and rows. A later netlist must not move it. Release 1.0 (LANES = 4) had 5,383 um2 of cells and
+# release 2.0 (LANES = 8) 8,511 um2, each with 11,597 um2 of macros. The derivative's wider core goes to the
+# pairs' channels, so that the curve table's channel and the rows below the table stay as in release 1.0.
+OUTLINES = {
+    "1.0": {"core": (217.188, 144.99), "channel": 15.0},    # 4,022 sites, 537 rows
+    "2.0": {"core": (236.358, 157.68), "channel": 19.0},    # 4,377 sites, 584 rows
+}
 TABLE_CHANNEL_MIN = 6.0 # west of the curve table
-HALO_X = 7.5            # rows kept clear beside a macro: half a pair's channel, so channels hold no rows
 HALO_Y = 2.16           # rows kept clear below a macro
 ROW_MIN = 15.0          # narrowest row piece beside a macro that still gets its own taps
 LOGIC_MIN = 40.0        # least height of logic below the macro band
@@ -101,9 +104,16 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--top", default="ifs")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="1.0",
+                        help="the frozen outline of a release")
     parser.add_argument("--pins-from", metavar="DEF",
                         help="fix every pin where this DEF has it, in place of the pin regions (a drop-in layout)")
     args = parser.parse_args()
+
+    # Rows kept clear beside a macro: half a pair's channel, so channels hold no rows.
+    global CHANNEL, HALO_X
+    CHANNEL = OUTLINES[args.outline]["channel"]
+    HALO_X = CHANNEL / 2
 
     lef = read_lef(args.lef)
     site_width, row_height = lef.sites["asap7sc7p5t"]
@@ -130,7 +140,7 @@ def main():
     table = macros[TABLE][1]
 
     # OUTLINE
-    core_width, core_height = CORE_WIDTH, CORE_HEIGHT
+    core_width, core_height = OUTLINES[args.outline]["core"]
     if abs(core_width / site_width - round(core_width / site_width)) > 1e-6 or \
             abs(core_height / row_height - round(core_height / row_height)) > 1e-6:
         sys.exit(f"core {core_width} x {core_height} um is not whole sites and rows")

@@ -12,8 +12,12 @@ set dbu [$block getDbUnitsPerMicron]
 set ::ifs_dbu $dbu
 set taps_wanted $::env(IFS_CLOCK_TAPS)
 # Hooks are sourced inside a procedure: what the procedures below share is global.
+# A release may put trunk and arms on another buffer (IFS_TREE_CELL) and space them otherwise
+# (IFS_TRUNK_STEP, in um).
 set ::ifs_tree_cell BUFx12f_ASAP7_75t_L
+if {[info exists ::env(IFS_TREE_CELL)]} { set ::ifs_tree_cell $::env(IFS_TREE_CELL) }
 set trunk_step 40.0
+if {[info exists ::env(IFS_TRUNK_STEP)]} { set trunk_step $::env(IFS_TRUNK_STEP) }
 
 # MACRO CLOCK GATES
 # Each macro's clock pin must be driven by a clock gate, and that gate must drive nothing else.

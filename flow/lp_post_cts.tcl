@@ -48,10 +48,19 @@ foreach entry $::ifs_macro_clocks {
     if {$d < $best_d} { set best $inst; set best_d $d }
   }
   # The gate is fed from the leaf's parent net, and so stands one cell from that net, as the leaf's
-  # registers do through their leaf buffer.
+  # registers do through their leaf buffer. A release whose gates are fed higher names how many tree
+  # buffers further up (IFS_MACRO_GATE_UP), since the gate's own delay into the macro pin is two of them.
   set parent "NULL"
   foreach input [$best getITerms] { if {[$input isInputSignal]} { set parent [$input getNet] } }
   if {$parent eq "NULL"} { error "leaf buffer [$best getName] has no input net" }
+  set up [expr {[info exists ::env(IFS_MACRO_GATE_UP)] ? $::env(IFS_MACRO_GATE_UP) : 0}]
+  for {set level 0} {$level < $up} {incr level} {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      error "macro $name: no tree buffer $up levels above leaf [$best getName]"
+    }
+    foreach input [[$driver getInst] getITerms] { if {[$input isInputSignal]} { set parent [$input getNet] } }
+  }
   # An arm net of the designed tree is held untouched: it opens for this one pin.
   set held [$parent isDoNotTouch]
   $parent setDoNotTouch 0
@@ -61,8 +70,8 @@ foreach entry $::ifs_macro_clocks {
   set y [expr {[[$macro getBBox] yMin] - round(3.0 * $dbu)}]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  puts [format "Clock tree: %s clk behind its gate %s on %s, the parent of leaf %s" $name $gate_name \
-    [$parent getName] [$best getName]]
+  puts [format "Clock tree: %s clk behind its gate %s on %s, %d buffers above leaf %s" $name $gate_name \
+    [$parent getName] $up [$best getName]]
 }
 detailed_placement
 

@@ -83,11 +83,18 @@ for {set y $origin_y} {$y < [um [$core yMax]]} {set y [expr {$y + $pitch_y}]} {
   for {set x $origin_x} {$x < [um [$core xMax]]} {set x [expr {$x + $pitch_x}]} {
     set px $x
     set clash [clock_clash $px $y]
-    if {[llength $clash]} {
+    # Where trunk and arm buffers stand close together, the point keeps moving the same way past each.
+    set side 0
+    set moves 0
+    while {[llength $clash]} {
       set cx [lindex $clash 0]
-      set px [expr {$px >= $cx ? $cx + $clock_keepout : $cx - $clock_keepout}]
+      if {$side == 0} { set side [expr {$px >= $cx ? 1 : -1}] }
+      set px [expr {$cx + $side * $clock_keepout}]
       puts [format "Spares: point moved to (%.2f, %.2f), clear of the clock buffer at (%.2f, %.2f)" $px $y {*}$clash]
-      if {[llength [clock_clash $px $y]]} { error "spares: the point at ($x, $y) finds no place clear of the clock buffers" }
+      set clash [clock_clash $px $y]
+      if {[incr moves] == 4 && [llength $clash]} {
+        error "spares: the point at ($x, $y) finds no place clear of the clock buffers"
+      }
     }
     if {[inside $px $y $rows] && ![inside $px $y $blocked]} { lappend points [list $px $y] }
   }
