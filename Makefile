@@ -65,9 +65,11 @@ $(SYNTH_DIR)/ifs.v: $(call digest,synth,$(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) too
 floorplan: $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.def
 
 # A drop-in layout fixes its pins where FLOORPLAN_PINS_FROM, the DEF of the layout it replaces, has them.
-$(FLOORPLAN_DIR)/outline.mk: $(SYNTH_DIR)/ifs.v $(call digest,outline,flow/floorplan.py scripts/lefdef.py $(FLOORPLAN_PINS_FROM))
+# A release with an outline of its own names it as FLOORPLAN_OUTLINE.
+$(FLOORPLAN_DIR)/outline.mk: $(SYNTH_DIR)/ifs.v $(call digest,outline,flow/floorplan.py scripts/lefdef.py $(FLOORPLAN_PINS_FROM) \
+  $(GRADE_SETTINGS))
 	python3 flow/floorplan.py --netlist $< --lef $(PNR_LEFS) --out $(FLOORPLAN_DIR) \
-	  $(if $(FLOORPLAN_PINS_FROM),--pins-from $(FLOORPLAN_PINS_FROM))
+	  $(if $(FLOORPLAN_PINS_FROM),--pins-from $(FLOORPLAN_PINS_FROM)) $(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE))
 
 $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/ifs.v $(FLOORPLAN_DIR)/outline.mk $(call digest,flow,$(FLOW_INPUTS))
 	mkdir -p $(RESULTS)
@@ -126,6 +128,14 @@ ROUTE_ECO = IFS_RESULTS=$(RESULTS) IFS_REPORTS=$(FLOW_REPORTS) IFS_SDC=$(FLOW_SD
 	  IFS_DONT_USE="$(PNR_DONT_USE)" $(PNR_RUN) $(LAYOUT_ECO_SCRIPT) >$(LOGS)/5_2_eco.log 2>&1 || \
 	  (tail -30 $(LOGS)/5_2_eco.log; exit 1)
 
+# A layout may give back the threshold of its SLVT logic cells after the routed ECO (LAYOUT_VT_SCRIPT, with
+# the slack to keep in IFS_VT_MARGIN); its record is reports/.../5_2_vt.txt.
+VT_RUN = IFS_RESULTS=$(RESULTS) IFS_REPORTS=$(FLOW_REPORTS) IFS_SDC=$(FLOW_SDC) IFS_ROOT=$(CURDIR) \
+  IFS_PLATFORM=$(ASAP7) PLATFORM_DIR=$(ASAP7) IFS_SLOW_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" \
+  IFS_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" $(PNR_RUN) $(LAYOUT_VT_SCRIPT) >$(LOGS)/5_2_vt.log 2>&1 || \
+  (tail -30 $(LOGS)/5_2_vt.log; exit 1); sed -n '3,8p;10p' $(FLOW_REPORTS)/5_2_vt.txt
+VT_RECOVERY = $(if $(LAYOUT_VT_SCRIPT),$(VT_RUN))
+
 ifdef ECO2_START
 # METAL-ONLY ECO
 # A layout made in spare cells starts from the routed database in ECO2_START: flow/eco2.tcl rewires the
@@ -163,6 +173,7 @@ $(RESULTS)/5_route.odb: $(SPARE_START) $(call digest,spares,$(SPARE_TABLE) flow/
 	sed -n '1,/^$$/d; /^$$/q; p' $(FLOW_REPORTS)/spares.txt
 	$(ROUTE_ECO)
 	sed -n '/^figure/,/^$$/p' $(FLOW_REPORTS)/5_2_eco.txt
+	$(VT_RECOVERY)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 endif
 
@@ -203,6 +214,13 @@ $(CHECK_DIR)/clock_final.txt: $(LAYOUT)/6_final.odb flow/report_clock.tcl constr
 	mkdir -p $(CHECK_DIR)
 	IFS_IN=$< IFS_OUT=$@.tmp IFS_ROUTED=1 IFS_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" $(CLOCK_LIMITS) $(CHECK_RUN) \
 	  flow/report_clock.tcl >$@.log 2>&1 || (cat $@.tmp; tail -5 $@.log; exit 1)
+	mv $@.tmp $@ && cat $@
+
+# The tree right after it, at the fast corner.
+$(CHECK_DIR)/clock_cts_fast.txt: $(RESULTS)/4_cts.odb flow/report_clock.tcl flow/set_rc.tcl constraints/func.sdc
+	mkdir -p $(CHECK_DIR)
+	IFS_IN=$< IFS_OUT=$@.tmp IFS_ROUTED=0 IFS_CORNER=fast IFS_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" $(CLOCK_LIMITS) \
+	  $(CHECK_RUN) flow/report_clock.tcl >$@.log 2>&1 || (cat $@.tmp; tail -5 $@.log; exit 1)
 	mv $@.tmp $@ && cat $@
 
 # The same at the fast corner, for the arrivals that the integration notes give.
@@ -381,9 +399,14 @@ LP_TARGETS = lp-final lp-own-checks lp-macro-timing lp-spares-check lp-scan-shif
   lp-macro-clocks lp-macro-clocks-fail lp-macro-cases lp-macro-cases-fail lp-macro-scan-fail lp-macro-netlist-final \
   lp-macro-netlist-fail package-check-1.5 package-check-fail-1.5 lp-signoff-run lp-macro-power lp-macro-power-fail
 
+X8_TARGETS = x8-final x8-cts-checks x8-own-checks x8-macro-timing x8-spares-check x8-scan-shift x8-equivalence \
+  x8-equivalence-fail x8-bench-4lane x8-bench-4lane-fail x8-macro-cases x8-macro-cases-fail x8-macro-netlist-final \
+  package-check-2.0 package-check-fail-2.0 x8-signoff-run x8-macro-power x8-macro-power-fail
+
 signoff: final
 	@failed=""; \
-	for target in $(RELEASE_TARGETS) $(ECO_TARGETS) $(GRADE_TARGETS) $(SPARES_TARGETS) $(ECO2_TARGETS) $(LP_TARGETS); do \
+	for target in $(RELEASE_TARGETS) $(ECO_TARGETS) $(GRADE_TARGETS) $(SPARES_TARGETS) $(ECO2_TARGETS) $(LP_TARGETS) \
+	  $(X8_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -530,11 +553,15 @@ activity-fail-%:
 # The landing check: the lock, design, bench, mutants and coverage of release 1.5's RTL, the model, the reset
 # states and the activity checks; release 1.5's flow through global placement with its checks, the
 # equivalence of the placed netlist and the early sign-off run, and the scan shift of the placed netlist;
-# the macro clock monitor with its cases and failing copies; and the benches of releases 1.0 to 1.4 with
-# their failing cases. Layouts past placement, their checks and every full sign-off run are left to make
+# the macro clock monitor with its cases and failing copies; the benches of releases 1.0 to 1.4 with their
+# failing cases; and release 2.0's function checks, eight-lane vectors with their frame rule and its failing
+# case, macro clock monitor, reset and activity checks, and its flow through global placement with the same
+# checks as release 1.5's. Layouts past placement, their checks and every full sign-off run are left to make
 # signoff.
 ci: lp-function model-test reset-x activity activity-fail lp-ci-place lp-ci-scan-shift lp-macro-clocks \
-  lp-macro-clocks-fail lp-macro-cases lp-macro-cases-fail lp-macro-scan-fail lp-macro-netlist older-benches
+  lp-macro-clocks-fail lp-macro-cases lp-macro-cases-fail lp-macro-scan-fail lp-macro-netlist older-benches \
+  x8-function x8-cases-check x8-cases-fail x8-macro-clocks x8-macro-clocks-fail x8-macro-scan-fail x8-reset-x \
+  x8-activity x8-activity-fail x8-ci-place x8-ci-scan-shift
 
 .PHONY: lp-function lp-ci-place lp-ci-scan-shift
 lp-function: lp-src
@@ -576,15 +603,16 @@ eco-route: final
 # the copy's files, and its bench runs read the copy's vectors.
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 2.0's eight-lane vectors (tests/cases/x8) stay out of the older releases' copies.
 ECO_BASE = design.json rtl/files.f $(RTL_FILES) $(wildcard tb/*.sv tb/cells/*.sv tb/models/*.sv model/*.py) \
-  $(wildcard tests/cases/*/* tests/cases/README.rst)
+  $(filter-out tests/cases/x8/%,$(wildcard tests/cases/*/*)) tests/cases/README.rst
 
 .PHONY: eco-src eco-bench
 eco-src: $(ECO_SRC)/design.json
 
 $(ECO_SRC)/design.json: $(call digest,eco_src,$(ECO_BASE) $(ECO_PATCHES))
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
+	cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ && rm -rf $(ECO_SRC)/tests/cases/x8
 	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_SRC) -i $(CURDIR)/$$patch || exit 1; done
 	sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f
 	python3 -c "import json,sys; d=json.load(open('design.json')); s=sys.argv[1]; \
@@ -1485,3 +1513,352 @@ bench:
 grade-bench: $(GRADE_SRC)/design.json
 	signoff run signoff/ifs_1g2.toml --only lock,design,bench --out build/signoff/grade-function
 
+
+# RELEASE 2.0: THE EIGHT-LANE DERIVATIVE
+# x8/rtl.patch (LANES = 8) on top of release 1.5's copy, applied to build/x8/src, whose design.json names the
+# copy's files at release 1.0's period of 1,000 ps. The bench and model are release 1.5's; the three
+# single-filter tests whose locked vectors are ordered for four lanes take the eight-lane vectors of
+# tests/cases/x8/, which replace them in the copy. The layout is a spin of its own in two sub-makes with the
+# settings of flow/x8.mk: build/x8/base from synthesis to a routed, filled layout in the derivative's
+# outline, and build/x8/flow, which adds the spare groups of flow/spares.txt to its free sites and runs the
+# routed ECO, fill and final stages again.
+X8_SETTINGS := flow/x8.mk
+X8 := build/x8
+X8_SRC := $(X8)/src
+X8_PATCHES := $(sort $(wildcard x8/*.patch))
+X8_CASES := $(sort $(wildcard tests/cases/x8/*/*))
+X8_PERIOD := 1000
+X8_BASE_FLOW := $(X8)/base/flow
+X8_BASE_RESULTS := $(CURDIR)/$(X8_BASE_FLOW)/results/asap7/$(TOP)/base
+X8_FLOW := $(X8)/flow
+X8_RESULTS := $(CURDIR)/$(X8_FLOW)/results/asap7/$(TOP)/base
+X8_REPORTS := $(CURDIR)/$(X8_FLOW)/reports/asap7/$(TOP)/base
+X8_CHECKS := $(X8)/checks
+X8_BASE_MAKE = $(MAKE) --no-print-directory BUILD=$(X8_BASE_FLOW) DIGESTS=$(X8)/base/digest \
+  RTL_LIST=$(X8_SRC)/rtl/files.f GRADE_SETTINGS=$(X8_SETTINGS)
+X8_MAKE = $(MAKE) --no-print-directory BUILD=$(X8_FLOW) DIGESTS=$(X8)/digest RTL_LIST=$(X8_SRC)/rtl/files.f \
+  GRADE_SETTINGS=$(X8_SETTINGS) SPARE_TABLE=$(SPARE_TABLE_FILE) SPARE_START=$(X8_BASE_RESULTS)/6_final.odb \
+  FLOORPLAN_DIR=$(X8_BASE_FLOW)/floorplan STAGES_DIR=$(X8_BASE_FLOW)/synth \
+  SCAN_REPORT=$(CURDIR)/$(X8_BASE_FLOW)/reports/asap7/$(TOP)/base/scan_chains.txt SCAN_OFF_CHAIN='spare_*'
+# The bench's time limit at eight lanes (design.json's seconds), timed in runs/x8-1.rst.
+X8_BENCH_SECONDS := 40
+
+.PHONY: x8-src x8-synth x8-place x8-cts x8-grt x8-base x8-final
+x8-src: $(X8_SRC)/design.json
+
+$(X8_SRC)/design.json: $(LP_SRC)/design.json $(call digest,x8_src,$(X8_PATCHES) $(X8_CASES))
+	rm -rf $(X8_SRC) && mkdir -p $(X8_SRC)
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/model $(LP_SRC)/tests $(X8_SRC)/
+	for patch in $(X8_PATCHES); do patch -p1 -s -N -d $(X8_SRC) -i $(CURDIR)/$$patch || exit 1; done
+	for case in $(sort $(dir $(X8_CASES))); do test -d $(X8_SRC)/tests/cases/$$(basename $$case) || exit 1; \
+	  rm -rf $(X8_SRC)/tests/cases/$$(basename $$case); cp -r $$case $(X8_SRC)/tests/cases/; done
+	sed -i 's|^$(LP_SRC)/|$(X8_SRC)/|' $(X8_SRC)/rtl/files.f
+	python3 -c "import json, sys; old, new = sys.argv[2], sys.argv[3]; \
+	  text = open(sys.argv[1]).read().replace(old + '/', new + '/'); design = json.loads(text); \
+	  clock = next(c for c in design['clocks'] if c['port'] == 'clk'); \
+	  clock['period_ns'] = clock['target_ns'] = round(float(sys.argv[4]) / 1000, 4); \
+	  design['bench']['seconds'] = int(sys.argv[5]); \
+	  json.dump(design, open(new + '/design.json', 'w'), indent=2)" \
+	  $(LP_SRC)/design.json $(LP_SRC) $(X8_SRC) $(X8_PERIOD) $(X8_BENCH_SECONDS)
+
+# The patched copy through the synthesis script, and the layout stages of the spin.
+x8-synth x8-place x8-cts x8-grt: x8-%: $(X8_SRC)/design.json
+	$(X8_BASE_MAKE) $*
+
+x8-base: $(X8_SRC)/design.json
+	$(X8_BASE_MAKE) final
+
+x8-final: x8-base
+	$(X8_MAKE) final
+
+# RELEASE 2.0 IN CI
+# The spin through global placement with its log, grid, placement, floorplan and scan-chain checks, the
+# early sign-off run and the equivalence of the placed netlist, and the scan shift of the placed netlist.
+.PHONY: x8-ci-place x8-ci-scan-shift
+x8-ci-place: x8-src
+	$(X8_BASE_MAKE) ci-place EARLY_CONFIG=signoff/ifs_x8.toml EARLY_OUT=build/signoff/x8-early
+
+x8-ci-scan-shift: x8-src
+	$(X8_BASE_MAKE) scan-shift
+
+# RELEASE 2.0 CHECKS
+# The own checks of the routed layout and of the tree right after it, at SS and FF, the scan shift, the
+# equivalence of the final netlist with the patched RTL, the spare check and the hand-off views, in the
+# spin's sub-makes at 1,000 ps.
+.PHONY: x8-own-checks x8-cts-checks x8-scan-shift x8-equivalence x8-equivalence-fail x8-views x8-picture \
+  x8-signoff-run x8-spares-check
+x8-own-checks: x8-src
+	$(X8_MAKE) CHECK_DIR=$(X8_CHECKS) $(X8_CHECKS)/clock_final.txt $(X8_CHECKS)/clock_final_fast.txt \
+	  loops-check final-check
+
+x8-cts-checks: x8-src
+	$(X8_BASE_MAKE) CHECK_DIR=$(X8_CHECKS) $(X8_CHECKS)/clock_cts.txt $(X8_CHECKS)/clock_cts_fast.txt
+
+x8-scan-shift: x8-src
+	$(X8_MAKE) scan-shift-final
+	$(X8_MAKE) SCAN_DIR=$(X8_FLOW)/scan_final SCAN_ODB=$(X8_RESULTS)/6_final.odb scan-shift-spares-fail
+
+x8-equivalence: x8-src
+	$(X8_MAKE) final-equivalence
+
+x8-equivalence-fail: x8-src
+	$(X8_MAKE) final-equivalence-fail
+
+x8-views: x8-src
+	$(X8_MAKE) VIEWS=$(X8)/views VIEW_CHECK=$(X8)/view-check views
+
+# The routed GDS of release 2.0, metal layers M2 to M7, for the README.
+x8-picture: x8-src
+	$(X8_MAKE) PICTURE=doc/img/routed-x8.png picture
+
+x8-signoff-run: x8-src package-2.0
+	$(X8_MAKE) final
+	signoff run signoff/ifs_x8.toml --out build/signoff/ifs_x8
+
+X8_STATES := $(X8_CHECKS)/spare_states.txt
+$(X8_STATES): $(X8_RESULTS)/6_final.odb flow/report_spares.tcl
+	mkdir -p $(dir $@)
+	IFS_IN=$< IFS_OUT=$@ $(PNR_RUN) flow/report_spares.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+x8-spares-check: $(X8_RESULTS)/6_final.def $(X8_STATES) scripts/check_spares.py
+	$(SPARES_CHECK) --def $< --table $(SPARE_TABLE_FILE) --states $(X8_STATES) | tee $(X8_CHECKS)/spares.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# RELEASE 2.0 PACKAGE
+$(eval $(call package_rules,2.0,$(X8),x8-views))
+
+# MACRO CLOCKS AND POWER OF RELEASE 2.0
+# Release 1.5's netlist check on the final netlist, the timing report of each macro's gate and pin, and
+# each macro's sign-off power against its own duty at eight lanes and 1,000 ps. A copy of the power table
+# in which the curve table's macro draws its clock on every cycle, as with its gate left open, must fail on
+# that macro alone.
+X8_POWER_TABLE ?= build/signoff/ifs_x8/power/instances.tsv
+X8_MACRO_POWER = python3 scripts/check_macro_power.py --duty $(X8_CHECKS)/clocks/sim.log \
+  --limits signoff/ifs_x8.limits.toml --liberty $(MACRO_LIBS) --period-ps $(X8_PERIOD)
+
+.PHONY: x8-macro-netlist-final x8-macro-timing x8-macro-power x8-macro-power-fail
+x8-macro-netlist-final: x8-src
+	$(X8_MAKE) $(X8_FLOW)/final.v
+	python3 scripts/check_macro_clocks.py $(X8_FLOW)/final.v
+
+x8-macro-timing: $(X8_CHECKS)/macro_clocks_slow.txt $(X8_CHECKS)/macro_clocks_fast.txt
+	@cat $^
+
+$(X8_CHECKS)/macro_clocks_slow.txt: IFS_MACRO_LIBS = $(PNR_LIBS) $(MACRO_LIBS)
+$(X8_CHECKS)/macro_clocks_fast.txt: IFS_MACRO_LIBS = $(FAST_LIBS) $(MACRO_LIBS)
+$(X8_CHECKS)/macro_clocks_%.txt: $(X8_RESULTS)/6_final.odb flow/report_macro_clocks.tcl constraints/func.sdc
+	mkdir -p $(X8_CHECKS)
+	IFS_IN=$< IFS_OUT=$@ IFS_CORNER=$* IFS_LIBS="$(IFS_MACRO_LIBS)" IFS_CLK_PERIOD=$(X8_PERIOD) $(CHECK_RUN) \
+	  flow/report_macro_clocks.tcl >$@.log 2>&1 || (tail -5 $@.log; exit 1)
+
+x8-macro-power: x8-macro-clocks
+	$(X8_MACRO_POWER) $(X8_POWER_TABLE)
+
+# The curve table's macro with its clock on every cycle: 2.69 pJ a cycle (its Liberty clock pin) at 1,000
+# ps added to its row.
+x8-macro-power-fail: x8-macro-clocks
+	mkdir -p $(X8_CHECKS)/power
+	awk -F'\t' -v OFS='\t' 'NR == 1 { for (i = 1; i <= NF; i++) { if ($$i == "total_w") w = i; if ($$i == "instance") n = i } } \
+	  NR > 1 && $$n ~ /u_curve_table\.u_macro$$/ { $$w += 2.69e-3; found++ } { print } END { exit found != 1 }' \
+	  $(X8_POWER_TABLE) >$(X8_CHECKS)/power/table_open.tsv
+	$(X8_MACRO_POWER) $(X8_CHECKS)/power/table_open.tsv >$(X8_CHECKS)/power/table_open.txt; \
+	  test $$? -eq 1 || (cat $(X8_CHECKS)/power/table_open.txt; exit 1)
+	test "$$(grep '^FAIL u_' $(X8_CHECKS)/power/table_open.txt | cut -d' ' -f2)" = u_curve_table.u_macro
+	grep -e '^FAIL u_' -e '^MACRO POWER' $(X8_CHECKS)/power/table_open.txt
+
+# RELEASE 2.0 BENCH
+# The single-filter tests of release 1.4 time an interval only when its frame was complete 10 cycles before
+# the block ahead's last issue. At eight lanes the pairs are half as long and the frames are not, so the
+# tests run on vectors that the copy's generator orders for eight lanes (x8/model.patch, tests/cases/x8).
+# They must be as it writes them, its frame rule must hold on them and fail on the four-lane vectors, and
+# the patch must leave the four-lane vectors as they are.
+X8_CASE_NAMES := single_sizes single_errors single_abandon
+X8_CASES_BUILT := $(X8)/cases
+X8_GENERATE = cd $(X8_SRC) && python3 -m model.gen_cases
+
+.PHONY: x8-cases-check x8-cases-fail x8-bench
+x8-cases-check: $(X8_SRC)/design.json
+	rm -rf $(X8_CASES_BUILT) && mkdir -p $(X8_CASES_BUILT)/lanes8 $(X8_CASES_BUILT)/lanes4
+	$(X8_GENERATE) --lanes 8 --out $(CURDIR)/$(X8_CASES_BUILT)/lanes8 $(X8_CASE_NAMES)
+	for case in $(X8_CASE_NAMES); do diff -r $(X8_CASES_BUILT)/lanes8/$$case tests/cases/x8/$$case || exit 1; \
+	  test "$$(ls tests/cases/x8/$$case)" = "$$(ls $(LP_SRC)/tests/cases/$$case)" || exit 1; done
+	$(X8_GENERATE) --lanes 8 --check $(addprefix $(CURDIR)/tests/cases/x8/,$(X8_CASE_NAMES))
+	$(X8_GENERATE) --out $(CURDIR)/$(X8_CASES_BUILT)/lanes4 $(X8_CASE_NAMES)
+	for case in $(X8_CASE_NAMES); do diff -r $(X8_CASES_BUILT)/lanes4/$$case $(LP_SRC)/tests/cases/$$case || exit 1; done
+	@echo "x8 cases: $(X8_CASE_NAMES) as the generator writes them at eight lanes, the four-lane ones unchanged"
+
+x8-cases-fail: $(X8_SRC)/design.json
+	mkdir -p $(X8_CASES_BUILT)
+	$(X8_GENERATE) --lanes 8 --check $(addprefix $(CURDIR)/$(LP_SRC)/tests/cases/,$(X8_CASE_NAMES)) \
+	  >$(CURDIR)/$(X8_CASES_BUILT)/four_lane.txt; test $$? -eq 1 || (cat $(X8_CASES_BUILT)/four_lane.txt; exit 1)
+	for case in $(X8_CASE_NAMES); do \
+	  grep -m1 "^$$case: block [0-9]* ([0-9x]*) has a frame of [0-9]* beats, which needs more than" \
+	    $(X8_CASES_BUILT)/four_lane.txt || exit 1; \
+	  grep "^$$case: FAILED, [0-9]* of [0-9]* frames late at LANES = 8$$" $(X8_CASES_BUILT)/four_lane.txt || exit 1; done
+
+x8-bench: $(X8_SRC)/design.json
+	signoff run signoff/ifs_x8.toml --only lock,design,bench --out build/signoff/x8-function
+
+# THE FOUR-LANE VECTORS AT EIGHT LANES
+# Release 1.4's single-filter vectors on the derivative's RTL, one test a run. A run passes when every result
+# is right and every interval is either timed right or left untimed because its frame was late, so the only
+# error allowed is the testbench's count of timed intervals. The counts are a limit of those vectors. The
+# check must fail on a copy of the sequencer that never starts a block in the cycle that ends the one ahead
+# and on vectors with one expected result changed.
+X8_FOUR_LANE := $(X8)/bench-4lane
+X8_BENCH_FILES = lp/cells/ICGx4_ASAP7_75t_L.sv $(X8_SRC)/tb/cells/ICGx1_ASAP7_75t_L.sv \
+  $(X8_SRC)/tb/models/fakeram7_128x64.sv $(X8_SRC)/tb/models/fakeram_256x128.sv $(X8_SRC)/tb/ifs_tb.sv
+X8_INTERVAL_FAULTS := late_start wrong_result
+x8_interval_message_late_start := single_sizes: block [0-9]* ([0-9x]*) came [0-9]* cycles after the one before, expected
+x8_interval_message_wrong_result := single_sizes result [0-9]*: got .*, expected the single-filter result
+
+.PHONY: x8-bench-4lane x8-bench-4lane-fail $(addprefix x8-bench-4lane-,$(X8_CASE_NAMES)) \
+  $(addprefix x8-bench-4lane-fail-,$(X8_INTERVAL_FAULTS))
+x8-bench-4lane: $(addprefix x8-bench-4lane-,$(X8_CASE_NAMES))
+
+$(addprefix x8-bench-4lane-,$(X8_CASE_NAMES)): x8-bench-4lane-%: $(X8_SRC)/design.json
+	rm -rf $(X8_FOUR_LANE)/$* && mkdir -p $(X8_FOUR_LANE)/$*
+	{ cat $(X8_SRC)/rtl/files.f; printf '%s\n' $(X8_BENCH_FILES); } >$(X8_FOUR_LANE)/$*/files.f
+	$(call bench_sim,$(X8_FOUR_LANE)/$*,$*,$(LP_SRC)/tests/cases) || true
+	python3 scripts/check_intervals.py $* $(X8_FOUR_LANE)/$*/sim.log
+
+x8-bench-4lane-fail: $(addprefix x8-bench-4lane-fail-,$(X8_INTERVAL_FAULTS))
+
+x8-bench-4lane-fail-late_start: $(X8_SRC)/design.json
+	rm -rf $(X8_FOUR_LANE)/late_start && mkdir -p $(X8_FOUR_LANE)/late_start
+	sed 's/^\( *assign start = \)(!busy || block_end) &&/\1!busy \&\&/' $(X8_SRC)/rtl/ifs_seq.sv \
+	  >$(X8_FOUR_LANE)/late_start/ifs_seq.sv
+	! cmp -s $(X8_SRC)/rtl/ifs_seq.sv $(X8_FOUR_LANE)/late_start/ifs_seq.sv
+	{ sed 's|^$(X8_SRC)/rtl/ifs_seq.sv$$|$(X8_FOUR_LANE)/late_start/ifs_seq.sv|' $(X8_SRC)/rtl/files.f; \
+	  printf '%s\n' $(X8_BENCH_FILES); } >$(X8_FOUR_LANE)/late_start/files.f
+	grep -qx '$(X8_FOUR_LANE)/late_start/ifs_seq.sv' $(X8_FOUR_LANE)/late_start/files.f
+	$(call bench_sim,$(X8_FOUR_LANE)/late_start,single_sizes,$(LP_SRC)/tests/cases) || true
+	! python3 scripts/check_intervals.py single_sizes $(X8_FOUR_LANE)/late_start/sim.log \
+	  >$(X8_FOUR_LANE)/late_start/intervals.txt
+	grep -m1 '^FAIL single_sizes: ERROR .*$(x8_interval_message_late_start)' $(X8_FOUR_LANE)/late_start/intervals.txt
+
+x8-bench-4lane-fail-wrong_result: $(X8_SRC)/design.json
+	rm -rf $(X8_FOUR_LANE)/wrong_result && mkdir -p $(X8_FOUR_LANE)/wrong_result/cases
+	cp -r $(LP_SRC)/tests/cases/single_sizes $(X8_FOUR_LANE)/wrong_result/cases/
+	sed -i -e '3s/0$$/1/;t' -e '3s/.$$/0/' $(X8_FOUR_LANE)/wrong_result/cases/single_sizes/expect.hex
+	! cmp -s $(LP_SRC)/tests/cases/single_sizes/expect.hex $(X8_FOUR_LANE)/wrong_result/cases/single_sizes/expect.hex
+	{ cat $(X8_SRC)/rtl/files.f; printf '%s\n' $(X8_BENCH_FILES); } >$(X8_FOUR_LANE)/wrong_result/files.f
+	$(call bench_sim,$(X8_FOUR_LANE)/wrong_result,single_sizes,$(X8_FOUR_LANE)/wrong_result/cases) || true
+	! python3 scripts/check_intervals.py single_sizes $(X8_FOUR_LANE)/wrong_result/sim.log \
+	  >$(X8_FOUR_LANE)/wrong_result/intervals.txt
+	grep -m1 '^FAIL single_sizes: ERROR .*$(x8_interval_message_wrong_result)' $(X8_FOUR_LANE)/wrong_result/intervals.txt
+
+# RELEASE 2.0 RTL CHECKS
+# Release 1.5's macro clock checks and cases, the reset check and the activity checks on the derivative's RTL
+# and eight-lane vectors, with the same monitor, summaries and failing copies.
+X8_CLOCK_BENCH = $(X8_BENCH_FILES) lp/macro_clock_check.sv
+X8_CLOCK_LOG := $(X8_CHECKS)/clocks/sim.log
+
+.PHONY: x8-macro-clocks x8-macro-clocks-fail $(addprefix x8-macro-clocks-fail-,$(LP_CLOCK_FAULTS))
+x8-macro-clocks: $(X8_SRC)/design.json
+	rm -rf $(X8_CHECKS)/clocks && mkdir -p $(X8_CHECKS)/clocks
+	{ cat $(X8_SRC)/rtl/files.f; printf '%s\n' $(X8_CLOCK_BENCH); } >$(X8_CHECKS)/clocks/files.f
+	$(call bench_sim,$(X8_CHECKS)/clocks,workload,$(X8_SRC)/tests/cases) || (tail -20 $(X8_CLOCK_LOG); exit 1)
+	grep -e '^BENCH' -e '^FIGURE' -e '^macro clock' -e '^MACRO CLOCKS' $(X8_CLOCK_LOG)
+	grep -q '^BENCH PASS' $(X8_CLOCK_LOG) && grep -qx 'MACRO CLOCKS PASS' $(X8_CLOCK_LOG)
+	grep -qx 'FIGURE lanes 8' $(X8_CLOCK_LOG)
+
+x8-macro-clocks-fail: $(addprefix x8-macro-clocks-fail-,$(LP_CLOCK_FAULTS))
+
+$(addprefix x8-macro-clocks-fail-,$(LP_CLOCK_FAULTS)): x8-macro-clocks-fail-%: $(X8_SRC)/design.json
+	rm -rf $(X8_CHECKS)/$* && mkdir -p $(X8_CHECKS)/$*
+	sed "$(lp_fault_edit_$*)" $(X8_SRC)/rtl/ifs_sram_128x64.sv >$(X8_CHECKS)/$*/ifs_sram_128x64.sv
+	! cmp -s $(X8_SRC)/rtl/ifs_sram_128x64.sv $(X8_CHECKS)/$*/ifs_sram_128x64.sv
+	{ sed 's|^$(X8_SRC)/rtl/ifs_sram_128x64.sv$$|$(X8_CHECKS)/$*/ifs_sram_128x64.sv|' $(X8_SRC)/rtl/files.f; \
+	  printf '%s\n' $(X8_CLOCK_BENCH); } >$(X8_CHECKS)/$*/files.f
+	grep -qx '$(X8_CHECKS)/$*/ifs_sram_128x64.sv' $(X8_CHECKS)/$*/files.f
+	! $(call bench_sim,$(X8_CHECKS)/$*,workload,$(X8_SRC)/tests/cases)
+	grep -q '^MACRO CLOCKS FAIL' $(X8_CHECKS)/$*/sim.log || (tail -20 $(X8_CHECKS)/$*/sim.log; exit 1)
+	grep -m1 -e '$(lp_fault_message_$*)' $(X8_CHECKS)/$*/sim.log
+	@echo "$*: $$(grep -m1 '^BENCH' $(X8_CHECKS)/$*/sim.log), $$(grep '^MACRO CLOCKS' $(X8_CHECKS)/$*/sim.log)"
+
+# Every run of the derivative's bench, and the core_reset run with +macro_scan, through the monitor and
+# release 1.5's summary. The workload alone meets no reset, so its summary must fail.
+X8_MACRO_CASES := $(X8_CHECKS)/cases
+
+.PHONY: x8-macro-cases x8-macro-cases-fail x8-macro-scan-fail $(addprefix x8-macro-case-,$(LP_CASE_RUNS))
+x8-macro-cases: $(addprefix x8-macro-case-,$(LP_CASE_RUNS))
+	awk -f lp/macro_cases.awk $(addsuffix /sim.log,$(addprefix $(X8_MACRO_CASES)/,$(LP_CASE_RUNS))) \
+	  >$(X8_MACRO_CASES)/summary.txt; status=$$?; cat $(X8_MACRO_CASES)/summary.txt; exit $$status
+
+$(addprefix x8-macro-case-,$(LP_CASE_RUNS)): x8-macro-case-%: $(X8_SRC)/design.json
+	rm -rf $(X8_MACRO_CASES)/$* && mkdir -p $(X8_MACRO_CASES)/$*
+	{ cat $(X8_SRC)/rtl/files.f; printf '%s\n' $(X8_CLOCK_BENCH) $(call lp_case_plusargs,$*); } \
+	  >$(X8_MACRO_CASES)/$*/files.f
+	start=$$(date +%s.%N); \
+	  $(call bench_sim,$(X8_MACRO_CASES)/$*,$(call lp_case_tests,$*),$(X8_SRC)/tests/cases); \
+	  echo $$? >$(X8_MACRO_CASES)/$*/status; \
+	  awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f\n", end - start }' >$(X8_MACRO_CASES)/$*/seconds
+	@echo "$*: $$(grep -m1 '^BENCH' $(X8_MACRO_CASES)/$*/sim.log), $$(grep '^MACRO CLOCKS' $(X8_MACRO_CASES)/$*/sim.log)"
+
+x8-macro-cases-fail: x8-macro-case-workload
+	awk -f lp/macro_cases.awk $(X8_MACRO_CASES)/workload/sim.log >$(X8_MACRO_CASES)/workload_alone.txt; \
+	  test $$? -eq 1 || (cat $(X8_MACRO_CASES)/workload_alone.txt; exit 1)
+	! grep '^FAIL run' $(X8_MACRO_CASES)/workload_alone.txt
+	grep -e '^FAIL case' -e '^MACRO CASES' $(X8_MACRO_CASES)/workload_alone.txt
+	grep -qx 'FAIL case reset_in_traffic: never seen' $(X8_MACRO_CASES)/workload_alone.txt
+
+X8_SCAN_FAULT := $(X8_MACRO_CASES)/scan_open
+x8-macro-scan-fail: $(X8_SRC)/design.json
+	rm -rf $(X8_SCAN_FAULT) && mkdir -p $(X8_SCAN_FAULT)
+	sed 's/\.en\( *\)(ce_macro)/.en\1(ce_macro | scan_en)/' $(X8_SRC)/rtl/ifs_sram_128x64.sv \
+	  >$(X8_SCAN_FAULT)/ifs_sram_128x64.sv
+	! cmp -s $(X8_SRC)/rtl/ifs_sram_128x64.sv $(X8_SCAN_FAULT)/ifs_sram_128x64.sv
+	{ sed 's|^$(X8_SRC)/rtl/ifs_sram_128x64.sv$$|$(X8_SCAN_FAULT)/ifs_sram_128x64.sv|' $(X8_SRC)/rtl/files.f; \
+	  printf '%s\n' $(X8_CLOCK_BENCH) +macro_scan; } >$(X8_SCAN_FAULT)/files.f
+	grep -qx '$(X8_SCAN_FAULT)/ifs_sram_128x64.sv' $(X8_SCAN_FAULT)/files.f
+	! $(call bench_sim,$(X8_SCAN_FAULT),$(LP_SCAN_TEST),$(X8_SRC)/tests/cases)
+	grep -q '^MACRO CLOCKS FAIL' $(X8_SCAN_FAULT)/sim.log || (tail -20 $(X8_SCAN_FAULT)/sim.log; exit 1)
+	grep -m1 'macro scan hold at .*: u_curve_table clocked while scan_en is high' $(X8_SCAN_FAULT)/sim.log
+	@echo "scan_open: $$(grep -m1 '^BENCH' $(X8_SCAN_FAULT)/sim.log), $$(grep '^MACRO CLOCKS' $(X8_SCAN_FAULT)/sim.log)"
+
+# The reset check reads its RTL from RTL_LIST, here the copy's list with the macro clock gate's cell. It is
+# private so that the copy's own rules, which may run first, keep their list.
+.PHONY: x8-reset-x
+x8-reset-x: private RTL_LIST = $(X8_CHECKS)/reset_x/rtl.f
+x8-reset-x: $(X8_SRC)/design.json
+	rm -rf $(X8_CHECKS)/reset_x && mkdir -p $(X8_CHECKS)/reset_x
+	{ cat $(X8_SRC)/rtl/files.f; echo lp/cells/ICGx4_ASAP7_75t_L.sv; } >$(X8_CHECKS)/reset_x/rtl.f
+	$(call reset_x_sim,$(X8_CHECKS)/reset_x)
+
+# The workload with the clock-gate and memory-read checks at eight lanes, on the copy and on copies with
+# release 1.0's three activity faults and one more, each of which must fail. The vectors are the copy's,
+# named in the list. The fourth fault holds the chip enable of u_src_w1_m1 high, a mutant that sign-off's
+# runs do not catch: its gate then clocks the macro on every cycle and only the read count shows it.
+X8_ACTIVITY := $(X8_CHECKS)/activity
+X8_ACTIVITY_FAULTS := $(ACTIVITY_FAULTS) src_ce
+fault_file_src_ce := ifs.sv
+fault_edit_src_ce := s/^\( *src_ce\[index\] = \)src_we\[index\] |/\1src_we[index] | (index == 3) |/
+
+.PHONY: x8-activity x8-activity-fail $(addprefix x8-activity-fail-,$(X8_ACTIVITY_FAULTS))
+x8-activity: $(X8_SRC)/design.json
+	rm -rf $(X8_ACTIVITY)/rtl && mkdir -p $(X8_ACTIVITY)/rtl
+	{ cat $(X8_SRC)/rtl/files.f; printf '%s\n' $(X8_BENCH_FILES) +cases=$(X8_SRC)/tests/cases; } \
+	  >$(X8_ACTIVITY)/rtl/files.f
+	$(call activity_sim,$(X8_ACTIVITY)/rtl,workload) || true
+	grep -h -e '^workload: [0-9]* clock gates' -e '^FIGURE lanes' $(X8_ACTIVITY)/rtl/sim.log
+	grep -qx 'FIGURE lanes 8' $(X8_ACTIVITY)/rtl/sim.log
+	tail -1 $(X8_ACTIVITY)/rtl/sim.log | grep -q '^BENCH PASS' || (tail -20 $(X8_ACTIVITY)/rtl/sim.log; exit 1)
+
+x8-activity-fail: $(addprefix x8-activity-fail-,$(X8_ACTIVITY_FAULTS))
+
+$(addprefix x8-activity-fail-,$(X8_ACTIVITY_FAULTS)): x8-activity-fail-%: $(X8_SRC)/design.json
+	rm -rf $(X8_ACTIVITY)/$* && mkdir -p $(X8_ACTIVITY)/$*
+	sed "$(fault_edit_$*)" $(X8_SRC)/rtl/$(fault_file_$*) >$(X8_ACTIVITY)/$*/$(fault_file_$*)
+	! cmp -s $(X8_SRC)/rtl/$(fault_file_$*) $(X8_ACTIVITY)/$*/$(fault_file_$*)
+	{ sed 's|^$(X8_SRC)/rtl/$(fault_file_$*)$$|$(X8_ACTIVITY)/$*/$(fault_file_$*)|' $(X8_SRC)/rtl/files.f; \
+	  printf '%s\n' $(X8_BENCH_FILES) +cases=$(X8_SRC)/tests/cases; } >$(X8_ACTIVITY)/$*/files.f
+	grep -qx '$(X8_ACTIVITY)/$*/$(fault_file_$*)' $(X8_ACTIVITY)/$*/files.f
+	$(call activity_sim,$(X8_ACTIVITY)/$*,workload) || true
+	! tail -1 $(X8_ACTIVITY)/$*/sim.log | grep -q '^BENCH PASS'
+	@echo "$*: $$(grep -m1 '^ERROR' $(X8_ACTIVITY)/$*/sim.log)"
+
+# Sign-off's function checks on the derivative's RTL: lock, design, bench, mutants and coverage.
+.PHONY: x8-function
+x8-function: $(X8_SRC)/design.json
+	signoff run signoff/ifs_x8.toml --only lock,design,bench,mutants,coverage --out build/signoff/x8-function
