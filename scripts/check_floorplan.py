@@ -18,7 +18,7 @@ RING_CHAIN = 15
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 SUPPLY_ONLY_LAYERS = {"M8", "M9"}
 ASYNC_PORTS = {"rst_n", "ring_rst_n"}
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")    # the placer may rebuffer with clock inverters too
 
 
 class Report:
@@ -94,7 +94,7 @@ class Netlist:
             return None
         component, pin = driver
         master = self.master(component) or ""
-        if re.match(r"^(BUF|HB|INV)", master):
+        if PASS_THROUGH.match(master):
             return self.upstream(self.net_of.get((component, "A")), through_gates, depth + 1)
         if through_gates and master.startswith("ICG"):
             return self.upstream(self.net_of.get((component, "CLK")), through_gates, depth + 1)
