@@ -9,9 +9,11 @@ clock's reach and the supply of the moved table, and gave six more
 (DR-22 to DR-27). The single-filter search of release 1.4 added five
 cases of its own (DR-28 to DR-32). The power recovery of release 1.5 had
 a review of its plan, which gave five findings (DR-33 to DR-37), and the
-gated macro clocks bring six cases of their own (DR-38 to DR-43). Each has
-a fix in the specification or the interface description, and a testbench
-run or a flow run that shows it.
+gated macro clocks bring six cases of their own (DR-38 to DR-43). The
+eight-lane derivative, release 2.0, adds three findings on its plan (DR-44
+to DR-46) and three cases of its own (DR-47 to DR-49). Each has a fix in
+the specification or the interface description, and a testbench run or a
+flow run that shows it.
 
 High findings can corrupt, lose or misprice results in ordinary traffic, or
 miss a sign-off limit by far. Medium findings need a rarer event, or a later
@@ -419,3 +421,110 @@ extremes and random. Flow runs are named by what they check.
        lp-macro-scan-fail, make lp-scan-shift (every chain, memories
        unchanged)
      - passes (release 1.5)
+   * - DR-44
+     - At eight lanes the stream sets the rate of short single-filter
+       blocks. A frame can only enter the buffer that the block two ahead
+       releases, so a block follows at once only when the block ahead
+       issues for the frame's beats plus 4 cycles, and the single-filter
+       tests time an interval only with 13. An 8x8 block issues for 45
+       cycles and gives no frame that margin. On release 1.4's four-lane
+       order, single_sizes, single_errors and single_abandon time 12
+       intervals of 7 sizes, 7 of 10 and 7 of 9 at eight lanes, and fail on
+       their counts with every result right.
+     - high
+     - The specification gives the stream-bound rule with every size in
+       both searches (specification, Stream-bound blocks). The generator
+       takes the lane count, orders the three tests' blocks for eight lanes
+       so that each block's issue cycles exceed the next frame's beats by
+       more than 20, and stops on the first block that misses them. The
+       eight-lane vectors replace the four-lane ones in the derivative's
+       copy, and the four-lane vectors at eight lanes are kept as a limit.
+     - make x8-bench (24 intervals of 16 sizes, 10 of 3, 9 of 7 with 7 cut
+       short), make x8-cases-check, make x8-cases-fail (12 of 23, 4 of 10
+       and 2 of 9 frames late on the four-lane vectors), make
+       x8-bench-4lane (12 timed and 11 untimed, 7 and 3, 7 and 2, every
+       result right) with x8-bench-4lane-fail
+     - passes (sign-off bench, release 2.0)
+   * - DR-45
+     - A power goal of 76 mW for the derivative would still pass with
+       several macro gates left open, each of which adds 1.7 to 2.5 mW at
+       eight lanes.
+     - medium
+     - The goals are derived again for eight lanes and 1,000 ps:
+       ``power_mw`` at most 72.0, ``macro_power_mw`` at most 42.5 and
+       ``leakage_power_mw`` at most 1.35. Each macro's sign-off power is
+       held to its own duty at eight lanes and 1,000 ps, and a copy of the
+       power table with the curve table clocked on every cycle fails on
+       that macro alone.
+     - sign-off goals, make x8-macro-power and make x8-macro-power-fail
+     - passes (release 2.0, run signoff-x8-3): 62.9 mW, 41.4 mW in the
+       macros, 1.28 mW of leakage; the table's macro clocked on every
+       cycle reads 5.031 mW against 2.469 mW allowed
+   * - DR-46
+     - The clock estimate started from release 1.5's routed insertion
+       (334.1 ps) alone. Its figure right after the tree had never been
+       measured, and it stands at 346.8 ps, 3.2 ps under the limit, with
+       the macros as the latest sinks. On the same tree the derivative's
+       longer trunk and arms and larger trees were expected to pass the
+       limit.
+     - medium
+     - Release 1.5's tree is measured after the tree with the tree check
+       (346.8 ps, skew 57.0 ps). Before the first run the tree is changed
+       in three steps, each measured on release 1.5's placement: macro
+       gates fed one tree buffer higher (335.4 ps), trunk and arms on SLVT
+       BUFx12f (295.4 ps) and a trunk buffer every 50 um (284.8 ps)
+       (specification, Clock tree).
+     - make x8-cts-checks (after the tree), make x8-own-checks (routed),
+       each at SS and FF
+     - passes (release 2.0): 325.7 ps after the tree and 313.8 ps routed
+       at SS, skew 47.0 and 49.5 ps
+   * - DR-47
+     - At eight lanes an 8x8 pair issues for 15 cycles, and an abort comes
+       28 cycles after its subblock's last issue, after the pair has ended
+       and, in slot 7 or slot 4, after the next block has started. A late
+       abort could stop the next pair issuing or release its buffer, and a
+       late slot 2 abort could start slot 3 early.
+     - medium
+     - The sequencer acts on an abort only when its tag is the pair it is
+       issuing, and the next block carries the other block bit, so a late
+       abort stops nothing and releases no buffer. The cost unit still
+       marks the slot abandoned, which changes no result, and slot 3 waits
+       for ``hsel_valid``. The block takes its full ``3*P`` or
+       ``5*P + Lh`` cycles.
+     - make x8-bench: single_abandon block 9 (8x8, slot 7 abandoned at
+       subblock 0, 73 cycles after the one before, 45 issue cycles), and
+       abandon block 18 and random blocks 0 and 22 (8x8, two-filter slots 1
+       to 4 abandoned) passing; make x8-bench-4lane: single_abandon block 8
+       (the same case in the four-lane vectors, 73 cycles, 45 issue cycles)
+     - passes (sign-off bench, release 2.0)
+   * - DR-48
+     - At eight lanes a block's frame can still be arriving when the block
+       ahead issues its last cycle (specification, Stream-bound blocks). A
+       block started then would be searched on a partial frame, and the
+       wait must not lose, reorder or change a result.
+     - medium
+     - The sequencer starts a block only on a complete frame. A block whose
+       frame is late issues first 2 cycles after the frame's last beat,
+       ``max(I(k-1), N(k) + 4)`` cycles after the block ahead, and is
+       searched as any other.
+     - make x8-bench-4lane: release 1.4's single-filter vectors at eight
+       lanes, every result right and every interval either timed right or
+       left untimed because its frame came late (11, 3 and 2 untimed);
+       x8-bench-4lane-fail (a sequencer that never starts a block in the
+       cycle that ends the one ahead, and one expected result changed)
+     - passes (release 2.0 RTL)
+   * - DR-49
+     - At eight lanes results come twice as fast (an 8x8 block in 103
+       cycles, 45 in the single-filter search), so both result entries are
+       reserved sooner while ``res_ready`` is low. A block started without
+       an entry would drop or overwrite a result, and one started late
+       would break the cycle counts.
+     - medium
+     - Release 1.0's rule stands at any LANES. The sequencer starts a block
+       only with a result entry reserved, so it stops with two results
+       waiting and starts the next block when one is taken.
+     - make x8-bench, backpressure run (``res_ready`` low for 3,000 cycles
+       after the first result and random after that, 16 results checked,
+       each once and in order, BENCH PASS), and make x8-macro-cases
+       (backpressure, BENCH PASS and MACRO CLOCKS PASS)
+     - passes (sign-off bench, release 2.0)

@@ -8,6 +8,127 @@ Figures come from the routed run ``route-3`` and its sign-off run
 release record ``runs/release-1.0.rst`` repeats them for the released
 commit.
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.5 with eight interpolation lanes (LANES = 8), laid
+out anew at 1.0 GHz in an outline of its own (record Release 2.0: the
+eight-lane derivative, x8-1). Every result is release 1.5's, bit for bit,
+in both searches, and a pair takes half the cycles. The sections from
+Outline on describe releases 1.0 to 1.5, with each later release's
+differences in its own section. For release 2.0 the figures of this
+section take their place.
+
+Release 2.0 is not a drop-in for releases 1.0 to 1.5, because the die and
+the pin positions change.
+
+- The die is (0, 0) to (238.518, 159.840) um, 38,124.7 um2 (releases 1.0
+  to 1.5: 219.348 x 147.150 um), and the core (1.080, 1.080) to (237.438,
+  158.760) um. The macros keep their row along the north edge with the
+  curve table at the north-east corner, and the routing layers are the
+  same.
+- The ports and their names are release 1.5's, and so are the pin edges
+  and the order of the groups along them. Every group is placed anew in
+  the regions below, in um along the edge from the die's origin, and the
+  LEF abstract gives each pin's place.
+
+=========================================  ========  ===============
+ports                                      edge      region
+=========================================  ========  ===============
+``s_axis_*`` (stream), ``desc_*``          west      4.08 to 69.6
+(descriptors)
+``res_*`` (results)                        east      4.08 to 64.152
+``clk``, alone at the west end             south     2.08 to 9.08
+``ring_*``, ``rst_n``, ``ring_rst_n``,     south     12.08 to 234.438
+``scan_*``
+=========================================  ========  ===============
+
+The register map is release 1.5's, and ID reads 49465331 in both sizes.
+Software cannot tell a four-lane block from an eight-lane one by any
+register. The system must therefore know which of the two it instantiated,
+for example to budget its throughput.
+
+``clk`` runs at 1.0 GHz, as in releases 1.0 and 1.1 (releases 1.2 to 1.5
+run at 833.3 ps). ``ring_clk``, the shift clock and the port budgets in ps
+are unchanged. The throughput at 1.0 GHz is:
+
+==================================  ==================  ====================
+figure                              two-filter search   single-filter search
+==================================  ==================  ====================
+cycles a pair, 64x64 back to back   573.6               568.0
+the same counted at four lanes      1,147.2             1,136
+cycles between 64x64 results        2,868               1,704
+64x64 results a second              348,700             586,900
+release 1.5 at 1.2 GHz              210,200             352,100
+==================================  ==================  ====================
+
+Small blocks ahead of large frames can wait for the stream, which then sets
+the rate (specification, Stream-bound blocks).
+
+The clock tree is built as release 1.5's with three changes (specification,
+Clock tree). The macros' clock pins are still the latest sinks, but now
+within 15 ps of the latest register after the tree, where release 1.5's
+trailed by 32.5 ps. Arrival of ``clk``, late derate:
+
+==========================  ==================  ==================
+figure                      after the tree      routed (extracted)
+==========================  ==================  ==================
+registers at SS             286.1 to 310.8 ps   270.8 to 298.8 ps
+gated registers at SS       278.7 to 304.7 ps   264.2 to 292.8 ps
+macro clock pins at SS      290.0 to 325.7 ps   275.9 to 313.8 ps
+insertion / skew at SS      325.7 / 47.0 ps     313.8 / 49.5 ps
+insertion / skew at FF      200.3 / 28.1 ps     190.4 / 26.4 ps
+==========================  ==================  ==================
+
+The figures come from ``make x8-cts-checks`` and ``make x8-own-checks``,
+against limits of 350 ps of insertion and 80 ps of skew. Routed, release
+1.5's macro pins arrived at 311 to 334 ps at SS.
+
+The scan chains keep their 16 ports and their clocks. The 8,765 flops
+make chains 0 to 14 on ``clk`` with 576 or 577 flops each, and chain 15 on
+``ring_clk`` with 112 (``make check-floorplan`` on the placed database).
+
+The spares are release 1.3's mix on the same grid over the new core, 70
+groups and 1,400 cells, listed by ``make x8-spares-check``.
+
+The views and package are release 2.0's own, in ``handoff/2.0/`` with the
+same files as ``handoff/1.5/``. ``make package-2.0`` builds them, and
+``make package-check-2.0`` holds them and the views kept under
+``build/x8/views`` to the manifest.
+
+Power, IR drop and port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off run ``signoff-x8-3`` on the workload at TT, 1.0 GHz:
+
+==================================  ==========================================
+figure                              release 2.0
+==================================  ==========================================
+power                               62.9 mW (release 1.5: 58.4 at 833.3 ps)
+internal / switching / leakage      19.4 / 8.3 / 1.28 mW
+sequential / combinational / clock  9.57 / 6.83 / 5.09 mW
+macros                              41.4 mW: each reference bank 5.15 mW
+                                    (clocked in 35.9% of cycles), each source
+                                    macro 4.63 (18.0%), the curve table 2.34
+                                    (7.8%)
+energy per 64x64 result             180 nJ (release 1.5: 278)
+static IR drop per rail             0.40%
+==================================  ==========================================
+
+The macros' figures hold the models' own power and the configuration's 4
+mW (2 mW for the table), as for every release. On 64x64 blocks back to
+back, with no table load, the plan estimates about 67 mW; this was not
+measured.
+
+Timing at the ports, from the same run: the mean clock arrival at the
+registers that the view SDCs' port budgets count from is 260.0 ps at SS,
+199.3 ps at TT and 166.8 ps at FF, and the port skew is 14.6 ps at SS
+(limit 50 ps). Setup in mode ``func`` is +35.2 ps at SS and hold +13.8 ps at
+FF; in mode ``shift`` +440.0 ps and +13.8 ps. The macros' clock pins
+arrive at 275.9 to 313.8 ps at SS and 167.0 to 190.2 ps at FF on the
+flow's extraction (``make x8-macro-timing``), hold at their inputs is at
+least +15.5 ps at FF, and their clock transition is 64 to 67 ps at SS.
+
 Release 1.5
 -----------
 

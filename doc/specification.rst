@@ -8,6 +8,12 @@ compares each with the source block in 8x8 subblocks, prices every subblock
 with a curve model and reports the cheapest pair. The block is hardened flat
 in ASAP7 at 1.0 GHz with nine SRAM macros.
 
+Release 2.0 is an eight-lane derivative of release 1.5 (LANES = 8). It has
+the same function, memories, ports and registers, gives every result bit for
+bit as release 1.5 does and takes half the cycles a pair. It runs at 1.0 GHz
+in an outline of its own. The sections on cycle behaviour, floorplan,
+clock tree and verification give its figures beside the four-lane ones.
+
 Port timing, message formats and the register map are in the interface
 description (doc/interface.rst). This document gives the function bit-exactly,
 the cycle behaviour, the units and the physical plan.
@@ -229,7 +235,8 @@ therefore takes
 
 .. code-block:: text
 
-   P(W, H) = (H + 7) * W / LANES   issue cycles (1,136 for 64x64 at LANES = 4)
+   P(W, H) = (H + 7) * W / LANES   issue cycles (1,136 for 64x64 at LANES = 4,
+                                                 568 at LANES = 8)
 
 Slots 0 to 2 of a block are issued back to back. Slot 3 waits until slot 2
 has completed or been abandoned, so that h* is known: ``Lh`` idle cycles lie
@@ -242,14 +249,18 @@ below. An abandoned pair stops issuing in the cycle after its abort reaches
 the sequencer.
 
 The throughput figure is the steady-state cycles per pair of 64x64 blocks
-back to back with no abandonment: ``(5*1136 + Lh) / 5``.
+back to back with no abandonment: ``(5*1136 + Lh) / 5`` at LANES = 4 and
+``(5*568 + Lh) / 5`` at LANES = 8.
 
 In the single-filter search (release 1.4) slots 5, 6 and 7 are issued back
 to back, and the next block's first slot follows slot 7 at once on the same
 conditions. A block without abandonment takes ``3*P`` cycles, and the
 single-filter throughput figure is ``3*1136 / 3 = 1136`` cycles per pair
 of 64x64 blocks back to back, which the frame loader keeps up with (a
-64x64 frame is 938 beats).
+64x64 frame is 938 beats). At LANES = 8 the figure is ``3*568 / 3 = 568``.
+A 64x64 block's 1,704 issue cycles still cover its frame, but a short
+block can leave the next block waiting for the stream (see Stream-bound
+blocks).
 
 Abort budget
 ~~~~~~~~~~~~
@@ -305,7 +316,88 @@ idle cycles. The workload run also measures it as the block period less
 its abort and slot 3 starts earlier.
 
 The throughput goal bounds it: ``(5*1136 + Lh) / 5`` must stay within 2% of
-1,140 cycles, so ``Lh`` may be at most 134 cycles.
+1,140 cycles, so ``Lh`` may be at most 134 cycles. At LANES = 8 the goal
+applies to the cycles a pair counted at four lanes, ``2 * (5*568 + Lh) / 5``,
+so ``Lh`` may be at most 67 cycles there.
+
+Stream-bound blocks
+~~~~~~~~~~~~~~~~~~~
+
+A block follows the one ahead at once only when its frame is already
+loaded, and the loader writes a frame only into the buffer that the block
+two ahead has released. In a stream that is never throttled, the first beat
+of frame k is therefore taken 4 cycles after the last issue cycle of block
+k-2. That is 3 cycles after the first issue cycle of block k-1, and one beat
+is taken each cycle. Block k follows block k-1 at once when the last beat of
+its frame comes at least one cycle before the last issue cycle of block k-1,
+which holds when
+
+.. code-block:: text
+
+   I(k-1) >= N(k) + 4
+
+I is a block's issue cycles, counted from its first issue cycle to the first
+of a block that follows it at once. It is ``3*P`` in the single-filter
+search and ``5*P + Lh`` in the two-filter search, less the cycles that
+abandonment cuts. N is the frame's beats as under Stream framing and
+errors, or the beats up to ``tlast`` for an errored frame. A block whose
+frame is later issues first 2 cycles after the frame's last beat. With a
+descriptor queued and a result entry free (see Issue), block k therefore
+starts ``max(I(k-1), N(k) + 4)`` cycles after block k-1, and when the
+second term is the larger, the stream sets the rate. The block is searched
+as any other, so its result does not change.
+
+The testbench times an interval only when the frame was complete 10 cycles
+before the last issue cycle of the block ahead, which needs
+``I(k-1) >= N(k) + 13``. The eight-lane vectors of single_sizes,
+single_errors and single_abandon are ordered so that every block follows
+one whose issue cycles exceed its frame's beats by more than 20.
+
+The table gives, at LANES = 8 (``P = (H + 7) * W / 8``, ``Lh = 28``), each
+size's frame beats and its issue cycles in both searches without
+abandonment. Beside them are the largest frame that a block of that size
+feeds at once and the largest that the testbench can time behind it. Every
+frame with fewer beats is fed as well. The rows are in the order of the
+frame beats.
+
+=====  ===  =====  ===========  ===========  =====  ===========  ===========
+            single-filter search             two-filter search
+            -------------------------------  -------------------------------
+size   N    I      at once      timed        I      at once      timed
+=====  ===  =====  ===========  ===========  =====  ===========  ===========
+8x8    38   45     8x8 (38)     none         103    32x8 (92)    16x16 (78)
+16x8   46   90     16x16 (78)   8x16 (62)    178    32x16 (156)  32x16 (156)
+8x16   62   69     8x16 (62)    16x8 (46)    143    8x32 (110)   8x32 (110)
+16x16  78   138    8x32 (110)   8x32 (110)   258    8x64 (206)   8x64 (206)
+32x8   92   180    32x16 (156)  32x16 (156)  328    32x32 (284)  32x32 (284)
+8x32   110  117    8x32 (110)   32x8 (92)    223    8x64 (206)   8x64 (206)
+16x32  142  234    8x64 (206)   8x64 (206)   418    32x32 (284)  32x32 (284)
+64x8   154  360    32x32 (284)  32x32 (284)  628    32x64 (540)  32x64 (540)
+32x16  156  276    16x64 (270)  8x64 (206)   488    32x32 (284)  32x32 (284)
+8x64   206  213    8x64 (206)   32x16 (156)  383    32x32 (284)  32x32 (284)
+64x16  266  552    32x64 (540)  64x32 (490)  948    64x64 (938)  32x64 (540)
+16x64  270  426    32x32 (284)  32x32 (284)  738    32x64 (540)  32x64 (540)
+32x32  284  468    32x32 (284)  32x32 (284)  808    32x64 (540)  32x64 (540)
+64x32  490  936    32x64 (540)  32x64 (540)  1,588  64x64 (938)  64x64 (938)
+32x64  540  852    32x64 (540)  32x64 (540)  1,448  64x64 (938)  64x64 (938)
+64x64  938  1,704  64x64 (938)  64x64 (938)  2,868  64x64 (938)  64x64 (938)
+=====  ===  =====  ===========  ===========  =====  ===========  ===========
+
+Every size feeds a frame of its own size at once, so a stream of one size
+is never stream-bound. The 8-wide sizes have the least margin, 3 cycles in
+the single-filter search. A short block ahead of a larger frame is
+stream-bound. In the single-filter search only a 64x64 block feeds a 64x64
+frame, and an 8x8 block feeds only an 8x8 frame and none that the
+testbench can time. In the two-filter search an 8x8 block feeds frames up
+to 32x8 at once, and 64x16 is the shortest block that feeds a 64x64 frame.
+
+The constants were measured on the release 2.0 RTL. The sizes run of ``make
+x8-bench`` infers block 0's first issue 2 cycles after its last beat. In
+``make x8-bench-4lane`` the testbench finds the 16x8 frame of single_sizes
+block 22 (46 beats, behind an 8x8 block of 45 issue cycles) complete 4
+cycles after the last issue cycle of the block ahead, and the 8x8 frame of
+single_abandon block 9 (38 beats, behind an 8x8 block of 45) complete 4
+cycles before it. Both agree with ``I(k-1) - N(k) - 3``.
 
 Units
 -----
@@ -345,6 +437,15 @@ ifs_reset_sync         two-stage reset synchronizer
 ifs_cdc_handshake      request and response crossings with the reset
                        handshake
 =====================  =======================================================
+
+At LANES = 8 there is one lane group (``GROUPS`` is 1), and the
+sequencer's group count resets to 0 and stays there. The source-lane
+select of ``ifs_resid`` therefore takes the group term only when there is
+more than one group, so that its index never passes the eight pixels of
+the source word. Written as a product of the group and LANES, the select
+read past the word's end when ``b2_group`` was 1, which simulation and the
+equivalence check take as unknown, and the final netlist's proof against
+it stayed undecided.
 
 Memories
 ~~~~~~~~
@@ -551,16 +652,16 @@ free clock.
 The conditions follow one beat, pair or subblock down the pipeline. For one
 pair of a W x H block they give these counts:
 
-=====  ======================================  ================
-count  what is counted, per pair               64x64, LANES = 4
-=====  ======================================  ================
-P      issued beats, (H+7)*W/LANES             see Issue
-Q      predicted beats (window row 7 or        1,024
+=====  ======================================  ================  ================
+count  what is counted, per pair               64x64, LANES = 4  64x64, LANES = 8
+=====  ======================================  ================  ================
+P      issued beats, (H+7)*W/LANES             see Issue         see Issue
+Q      predicted beats (window row 7 or        1,024             512
        later), H*W/LANES
-R      window rows of all strips, (H+7)*W/8    568
-S      source rows of all strips, H*W/8        512
-B      subblocks, W*H/64                       64
-=====  ======================================  ================
+R      window rows of all strips, (H+7)*W/8    568               568
+S      source rows of all strips, H*W/8        512               512
+B      subblocks, W*H/64                       64                64
+=====  ======================================  ================  ================
 
 Out of reset each gate opens exactly once for each event in its row:
 
@@ -624,7 +725,10 @@ enable is tied low, because the macros are on no chain and their enables
 are held low in shift, so they see no clock edge while ``scan_en`` is high.
 On the workload the macros are clocked in these shares of the cycles
 (``make lp-macro-clocks``): 21.5% for each reference bank, 10.8% for each
-source macro and 4.7% for the curve table.
+source macro and 4.7% for the curve table. At LANES = 8 the nine macros
+take the same 114,104 clock edges in all, but the workload runs in 51,088
+core cycles instead of 85,168, so the shares rise to 35.86%, 18.04% and
+7.77% (``make x8-macro-clocks``).
 
 Memory reads
 ~~~~~~~~~~~~
@@ -713,6 +817,28 @@ starting utilization   53.9%
 die                    219.348 x 147.150 um, 32,277 um\ :sup:`2`
 =====================  =====================================================
 
+Release 2.0 has an outline of its own, frozen in the same way from its
+first synthesis (``make x8-synth``: 57,944 cells, 8,765 flops, 8,511.3
+um\ :sup:`2`). Cells and macros, 8,511.3 + 11,597.0 = 20,108.3
+um\ :sup:`2`, at 54% give a core of 37,237.6 um\ :sup:`2`, which at 1.5:1
+is 236.34 x 157.56 um and rounds up to 4,377 sites and 584 rows.
+``flow/floorplan.py --outline 2.0`` holds it as numbers, and releases 1.0
+to 1.5 keep the outline above.
+
+=====================  =====================================================
+item                   release 2.0
+=====================  =====================================================
+core                   (1.080, 1.080) to (237.438, 158.760) um,
+                       236.358 x 157.680 um, 1.499:1
+starting utilization   53.95%
+die                    238.518 x 159.840 um, 38,124.7 um\ :sup:`2`
+=====================  =====================================================
+
+The sign-off goal for the die is 38,200 um\ :sup:`2`, and the derivative's
+locked limits bound it at 40,000 um\ :sup:`2`. The first placement (``make
+x8-place``, run r1) holds 60,677 cells at 56.4% utilization, with +23.4 ps
+of setup at SS on ideal clocks and +5.1 ps of hold at FF.
+
 Macros
 ~~~~~~
 
@@ -772,6 +898,18 @@ logic but not the read multiplexers (186 read nets ending there against
 length by 2%, so the rows stay open. Detailed routing ends clean with them
 (route-3).
 
+Release 2.0 keeps the row's order and faces: four pairs with the reference
+banks west and the source macros east, each pair's pins facing its channel,
+and the curve table at the east end. Most of its 19.2 um of extra core width
+goes to the pairs' channels, which are 19.0 um wide in place of 15 um. Rows
+beside a macro are kept clear for half a channel (9.5 um), so the channels
+again hold no rows. The four pairs take 4 x (2 x 16.72 + 19) = 209.76 um,
+and with the table 226.48 um, which leaves 9.878 um for the table's channel
+(6.708 um in release 1.0). The rows below the table are then 17.1 um wide
+(15.9 um), above the 15 um that a row piece needs for its own taps. Each
+pair's channel carries the same 534 pins on more tracks. The macros' bottom
+edge lies at y = 74.76 um (62.04 um in release 1.0).
+
 Logic band
 ~~~~~~~~~~
 
@@ -786,11 +924,25 @@ the data, from west to east:
 
 The ring node, its crossing and the registers lie along the south edge.
 
+In release 2.0 the macros stand 73.7 um above the core's south edge
+(61.0 um in release 1.0), so the band is about 12.7 um taller, and it is
+236.4 um wide. At eight lanes the two filters and the residual unit double.
+The first placement (run r1) keeps the order of the data: the horizontal
+filter under the reference pairs in the west, the vertical filter in the
+middle of the band, the residual unit under the source pairs in the east,
+and curve, cost and result logic in the east column below the table.
+
 From release 1.3 the logic rows also hold groups of spare cells on a
 regular grid, for fixes made on the metal masks alone. Every register lies
 within 25 um (Manhattan) of a group, and no group comes within 5 um of the
 designed clock trunk and H-tree buffers. The mix and grid are those of
 ``flow/spares.txt``, derived in ``runs/spares-1.rst``.
+
+Release 2.0 lays the same group and grid over its own core, 70 groups and
+1,400 cells. Its trunk and H-tree buffers stand 9.7 um apart, so a grid point
+moved clear of one buffer can land within 5 um of the next. The spare stage
+therefore keeps moving such a point the same way past each clock buffer it
+meets. The grids of releases 1.3 and 1.5 are unchanged by this.
 
 Pins
 ~~~~
@@ -804,6 +956,21 @@ ports                              edge
 ``scan_*``                         south
 ``clk``                            south, at the southwest corner
 =================================  ======================================
+
+Release 2.0 keeps these edges and groups, and places its pins in the
+regions of its own outline (die coordinates along the edge, um):
+
+=================================  ======================================
+ports                              region
+=================================  ======================================
+``s_axis_*``, ``desc_*``           west, 4.08 to 69.6
+``res_*``                          east, 4.08 to 64.152
+``clk``                            south, 2.08 to 9.08
+``ring_*``, ``rst_n``, ``scan_*``  south, 12.08 to 234.438
+=================================  ======================================
+
+The pin positions therefore change against releases 1.0 to 1.5, and
+release 2.0 is not a drop-in for them.
 
 Clock tree
 ----------
@@ -847,6 +1014,54 @@ clock-check``), at the late derate.
 
 The ring clock has its own small tree from its pin on the south edge.
 
+In release 2.0 the band's centre lies at (119.3, 37.9) um, so the trunk runs
+148.2 um from the pin at (9.0, 0) and each H arm 59.1 um (release 1.0:
+132.2 and 54.3 um), and the tree clocks 36% more flops. Release 1.5's figure
+right after the tree had not been taken, so we measured it first with the
+same check (``flow/report_clock.tcl`` on release 1.5's database after the
+tree, SS, estimated wires). It stood at 346.8 ps of insertion and 57.0 ps
+of skew, 3.2 ps under the limit, with the registers at 290.1 to 314.3 ps
+and the macros at 326.6 to 346.8 ps (334.1 and 58.1 ps routed). The macros
+were the latest sinks. A register sits one tree buffer below the leaf's
+parent net, while a macro's ICGx4, fed from that net, takes about 60 ps to
+drive the 26 fF macro clock pin, the delay of two tree buffers. With a
+longer trunk and arms and larger trees the derivative was expected to pass
+the limit on the same tree, so the tree was changed before its first
+layout run. Three changes were measured on release 1.5's placement, each
+a new tree stage on top of the ones before:
+
+=================================================  ==========  ========
+tree on release 1.5's placement, SS                insertion   skew
+=================================================  ==========  ========
+as built                                           346.8 ps    57.0 ps
+macro gates fed one tree buffer higher             335.4 ps    45.5 ps
+and trunk and arms on SLVT BUFx12f                 295.4 ps    40.0 ps
+and a trunk buffer every 50 um (3 in place of 4)   284.8 ps    39.8 ps
+=================================================  ==========  ========
+
+Release 2.0 takes all three. Fed one buffer higher, a macro's gate takes
+the place in delay of the two tree buffers between that net and a register.
+The SLVT buffers are faster on the long trunk and arms, and the wider step
+drops one of the trunk's four buffers.
+
+=============================  ===========  =================  =================
+figure                         limit        after the tree     routed
+=============================  ===========  =================  =================
+insertion delay at SS          350 ps       325.7 ps           313.8 ps
+skew at SS                     80 ps        47.0 ps            49.5 ps
+registers at SS                             286.1 to 310.8 ps  270.8 to 298.8 ps
+gated registers at SS                       278.7 to 304.7 ps  264.2 to 292.8 ps
+macro clock pins at SS                      290.0 to 325.7 ps  275.9 to 313.8 ps
+H-tree taps at SS              20 ps apart  122.7, 127.0 ps    3.1 ps apart
+                                            (4.3 ps apart)
+insertion / skew at FF         350 / 80 ps  200.3 / 28.1 ps    190.4 / 26.4 ps
+=============================  ===========  =================  =================
+
+The figures after the tree come from ``make x8-cts-checks`` on estimated
+wires and the routed ones from ``make x8-own-checks`` on extracted wires,
+both at the late derate. The macros' pins are still the latest sinks, but
+by 14.9 ps after the tree, against 32.5 ps in release 1.5.
+
 As built
 ~~~~~~~~
 
@@ -882,6 +1097,16 @@ it:
   The gate is about 20 ps slower than the buffer it replaces, so the
   macros' pins arrive 311 to 334 ps at SS on the flow's extraction (``make
   lp-macro-timing``).
+- Release 2.0 uses release 1.5's hooks with three settings of
+  ``flow/x8.mk``. ``IFS_MACRO_GATE_UP = 1`` joins each macro's gate to the
+  net one tree buffer above the leaf's parent net. ``IFS_TREE_CELL =
+  BUFx12f_ASAP7_75t_SL`` builds the trunk and the H arms of SLVT buffers,
+  and ``IFS_TRUNK_STEP = 50`` places a trunk buffer every 50 um. Release
+  1.5 leaves them at the hooks' defaults (the parent net, the LVT
+  BUFx12f and 40 um). The trunk is three SLVT BUFx12f over 148.2 um, from
+  the pin at (9.0, 0) north to the band's centre line and east to its
+  centre at (119.3, 37.9), and the two taps are those of one H level, with
+  arms of 59.1 um.
 
 Power
 -----
@@ -916,6 +1141,13 @@ macro is clocked only in the cycles in which it is enabled (see Clock
 gating), and on the workload at 833.3 ps they draw 39.6 mW of 58.4 mW, with
 a drop of 0.41% on each rail (run ``signoff-lp1``).
 
+Release 2.0 keeps the rails, straps and mesh over its own outline. At eight
+lanes the workload runs in 51,088 cycles with the same 114,104 macro clock
+edges, so the macros are clocked in larger shares of the cycles (see Clock
+gating). On the workload at 1.0 GHz the block draws 62.9 mW, of which 41.4
+mW in the macros and 1.28 mW of leakage, with a drop of 0.40% on each rail
+(run ``signoff-x8-3``), against goals of 72.0, 42.5 and 1.35 mW.
+
 Budgets
 -------
 
@@ -932,6 +1164,8 @@ Area and cells
   cells, with the kit's HB delay cells allowed.
 - LANES is set from the synthesis count plus the hold growth measured in a
   trial placement, so that the placed count stays within the plan.
+- Release 2.0 has a cell ceiling of its own, 134,000. Its first placement
+  holds 60,677 cells (run r1), and its macros take 31% of its core.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1076,6 +1310,30 @@ release 1.1 is unchanged. Each register's aliases in the high address bits
 must answer status 1. On release 1.1's RTL the bench fails in each new test
 on its own check and passes every earlier one (``make eco2-bench-fail``).
 
+Release 2.0 runs release 1.5's testbench and model at LANES = 8 (sign-off's
+bench, ``make x8-bench``). Release 1.4's vectors of single_sizes,
+single_errors and single_abandon were ordered for four lanes, and at eight
+lanes many of their frames arrive too late for an interval to be timed
+(see Stream-bound blocks). These three tests therefore take vectors ordered
+for eight lanes, described in the notes Eight-lane test cases. On them
+single_sizes times 24 intervals of 16 sizes, single_errors 10 of 3 sizes
+and single_abandon 9 of 7 sizes, 7 of them cut short by an abort (run
+x8-bench). Every other test and vector is unchanged.
+On release 1.4's vectors at eight lanes every result is right, and the
+timed and untimed intervals are these (``make x8-bench-4lane``):
+
+==============  =====  =======  =====
+test            timed  untimed  sizes
+==============  =====  =======  =====
+single_sizes    12     11       7
+single_errors   7      3        4
+single_abandon  7      2        7
+==============  =====  =======  =====
+
+That is a limit of those vectors, not of the RTL. ``make x8-cases-fail``
+applies the frame rule to them at eight lanes and finds 12 of 23, 4 of 10
+and 2 of 9 frames late.
+
 Throughput
 ~~~~~~~~~~
 
@@ -1092,6 +1350,17 @@ result unchanged.
 With CTRL bit 1 set a block takes ``3*P(W, H)`` cycles, and the
 single-filter workload prints ``cycles_per_pair_single``, the cycles per
 block over three, which must also lie within 2% of 1,140 (1,136 measured).
+
+At LANES = 8 the workload prints ``FIGURE lanes 8`` and 573.6 cycles a pair,
+which is ``(5*568 + Lh) / 5``, and the single-filter workload 568.0. Both
+figures are checked at four lanes, twice the measured figure (1,147.2 and
+1,136), against the same window. A 64x64 result then comes every 2,868
+cycles, 348,700 results a second at 1.0 GHz (release 1.5: 210,200 at 1.2
+GHz), and in the single-filter search every 1,704 cycles, 586,900 a second
+(release 1.5: 352,100). A block of any size takes its ``5*P + Lh`` or
+``3*P`` cycles only when its frame arrives in time, which at eight lanes a
+short block ahead of a larger frame does not give (see Stream-bound
+blocks).
 
 Mutants
 ~~~~~~~
@@ -1136,6 +1405,15 @@ of them at the ports:
 Earlier survivors got better tests: the extremes vectors have subblock
 variances of 1, 2 and 3 in a chosen pair, and the reload run rewrites each
 band while a block on that band is in flight.
+
+At eight lanes (``make x8-function``) the testbench catches 28 of 30
+mutants and 16 of 20 in control logic, and covers 99.3% of lines and 98.4%
+of branches. One survivor, mutant 98, holds the chip enable of
+``u_src_w1_m1`` high. The macro's gate then clocks it on every cycle and
+only its read count shows the fault, which sign-off's runs do not check.
+The eight-lane workload with the activity checks catches it (``make
+x8-activity-fail``, fault ``src_ce``: ``u_src_w1_m1 read 49542 times,
+expected 7680``).
 
 Flow runs
 ~~~~~~~~~

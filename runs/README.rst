@@ -32,6 +32,9 @@ r2 (Vt pass, own slack)       8ad62f0  sign-off   +30.1     0         +9.2      
 r3 (Vt pass, logic)           8ad62f0  sign-off   +21.4     0         +6.2      not read   -      45,499   6,695
 r4 (Vt pass, logic and tree)  8ad62f0  sign-off   +14.8     0         +9.9      not read   -      45,656   6,704
 r5 (Vt pass, tree)            8ad62f0  sign-off   +10.0     0         +13.1     not read   -      45,795   6,712
+x8 r1 (2.0, first spin)       13aaf61  sign-off   +67.7     0         +13.8     6, free    0      66,844   10,008
+x8 r2, signoff-x8-2           13aaf61  sign-off   +35.2     0         +13.8     6, free    0      66,844   10,008
+x8 r2, signoff-x8-3           13aaf61  sign-off   +35.2     0         +13.8     6, free    0      66,844   10,008
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
 From route-1 on, WNS and hold are sign-off's (extracted, propagated
@@ -57,7 +60,11 @@ the working tree before its routed slew limit, and r2 to r5 on the working
 tree with the threshold pass that commit ``8ad62f0`` holds, off by default
 (r2 with an earlier form of it that judged each cell by its own slack),
 their sign-off runs limited to power, slack, electrical, size and
-placement, and r2's area from the own check). In
+placement, and r2's area from the own check), and ``x8-1.rst`` (release
+2.0, the eight-lane derivative in its own outline: its plan, the tree
+measured on release 1.5's placement, and runs r1 and r2; r1 ran on the
+working tree before the threshold recovery, which the commit holds and r2
+runs). In
 route-3, overflow counts the edges over the derated capacity, each with free
 tracks; the ECO runs route their touched nets incrementally and report no
 overflow figure.

@@ -99,3 +99,21 @@ ifs_spares,setup_slack_ns,0.033964
 ifs_spares,synth_cells,39087
 ifs_spares,timed_endpoints,28281
 ifs_spares,wire_length_um,333705
+ifs_x8,bench_cycles_per_pair,573.6
+ifs_x8,bench_cycles_per_pair_single,568
+ifs_x8,bench_lanes,8
+ifs_x8,cell_area_um2,10008
+ifs_x8,core_area_um2,31653.1
+ifs_x8,die_area_um2,38124.7
+ifs_x8,excepted_endpoints,617
+ifs_x8,exceptions,20
+ifs_x8,hold_slack_ns,0.013768
+ifs_x8,max_delays_ns,11
+ifs_x8,pair_cycles_at_4_lanes,1147.2
+ifs_x8,pair_cycles_single_filter,1136
+ifs_x8,period_ns,1
+ifs_x8,power_mw,62.9352
+ifs_x8,setup_slack_ns,0.03515
+ifs_x8,synth_cells,57944
+ifs_x8,timed_endpoints,36305
+ifs_x8,wire_length_um,494137
