@@ -35,6 +35,7 @@ r5 (Vt pass, tree)            8ad62f0  sign-off   +10.0     0         +13.1     
 x8 r1 (2.0, first spin)       13aaf61  sign-off   +67.7     0         +13.8     6, free    0      66,844   10,008
 x8 r2, signoff-x8-2           13aaf61  sign-off   +35.2     0         +13.8     6, free    0      66,844   10,008
 x8 r2, signoff-x8-3           13aaf61  sign-off   +35.2     0         +13.8     6, free    0      66,844   10,008
+release-2.0                   0cefb67  sign-off   +35.2     0         +13.8     6, free    0      66,844   10,008
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
 From route-1 on, WNS and hold are sign-off's (extracted, propagated

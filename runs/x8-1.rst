@@ -474,7 +474,29 @@ the reset and activity checks with their faulty copies, the spin through
 global placement with the log, grid, placement, floorplan and scan-chain
 checks, the early sign-off run on the placed DEF and the equivalence of the
 placed netlist (``make x8-ci-place``), and the scan shift of the placed
-netlist (``make x8-ci-scan-shift``).
+netlist (``make x8-ci-scan-shift``). ``.ci/run`` on a clean clone of commit
+``0cefb67`` with an empty HOME, alone on the machine, passed in 19 min 33 s
+(release 1.5's CI alone: 7 min 34 s), within the aim of about 20 minutes.
+
+Release run
+-----------
+
+From a clean checkout of commit ``0cefb67``, beside the
+specification's lock, ``make signoff`` passed in 130 min 37 s (beside one
+other sign-off run): releases 1.0 to 2.0 rebuilt to final DEFs
+``d563b62a``, ``1fe0c1c6``, ``58cebabf``, ``1d43334a``, ``a50c5cc9``,
+``ae28d140`` and ``ac1027c6`` (release 2.0's is ``r2``'s), SIGNOFF PASS on
+``ifs`` (29 checks), ``ifs_eco1`` (30), ``ifs_1g2`` (30), ``ifs_spares``
+(31), ``ifs_eco2`` (31), ``ifs_lp`` (31) and ``ifs_x8`` (30, with the
+record compared), the lock line "0 of 44 locked files are missing or
+changed" and "0 pending rows are not on the locked list", and every target
+of the list passing, release 2.0's included (the tree checks, own checks,
+macro timing, spare check, scan shift of 16 chains, equivalence and its
+failing case, the four-lane vectors and their failing cases, macro cases,
+macro netlist, package comparison with 0 of 18 files differing, and the
+macro power check with its failing case). ``signoff run
+signoff/ifs_x8.toml --release`` on the same layout gave SIGNOFF PASS, 30
+checks, nothing open (28 min 6 s, beside the release run).
 
 Failed on the way
 -----------------
