@@ -3,7 +3,8 @@ kit = "asap7"
 cells = 134000
 
 [limits]
-ir_drop_pct = 2.0
+# The top's grid and the block's drop add, so each level takes half of the 2% per rail.
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M7"
@@ -121,10 +122,9 @@ min = 8
 max = 8
 
 # OUTLINE
-# An upper bound on the derivative's outline: the trial's 9,440 um2 of placed cells at eight lanes and 11,597
-# um2 of macros at 54% give a core of 38,957 um2, which at 1.5:1 with 1.08 um from die to core is a die of
-# 39,834 um2. The outline itself is computed from the derivative's first synthesis.
+# The derivative's outline, frozen from its first synthesis: 8,511.3 um2 of cells and 11,597.0 um2 of macros at
+# 54% and 1.5:1, 1.08 um from die to core, give a die of 238.518 x 159.840 um (38,124.7 um2), rounded up.
 
 [[goal]]
 figure = "die_area_um2"
-max = 40000.0
+max = 38200.0
