@@ -106,3 +106,10 @@ $(SIM_TOOL) sim -f $(1)/files.f --top ifs_scan_tb --seed $(2) -nospecify --times
 grep -e '^scan shift' -e '^chain' -e '^memory' -e '^SCAN' $(1)/sim.log
 grep -qx 'SCAN PASS' $(1)/sim.log
 endef
+
+# SIMULATION OF THE TOP
+# $(1) work folder holding files.f, $(2) testbench top, $(3) options and plusargs: one run as bench_sim
+# makes it, for the top's benches
+define top_sim
+$(SIM_TOOL) sim -f $(1)/files.f --top $(2) --seed 1 --timescale 1ns/1ps $(3) >$(1)/sim.log 2>&1
+endef
