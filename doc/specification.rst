@@ -1427,3 +1427,134 @@ These belong to the implementation flow and sign-off:
 - the port-window check at sign-off;
 - the cell count of a trial placement, hold repair included;
 - hold in shift mode at the fast corner.
+
+Top level
+---------
+
+Release 2.0.1 places the eight-lane block in a top, ``ifs_slice``, which
+stands for the slice of the encoder core around it. The top puts a full
+register stage on each of the block's five valid/ready interfaces, in the
+interface's clock, and synchronizes both resets for its stages.
+
+Ports of the top
+~~~~~~~~~~~~~~~~
+
+The top has the block's ports with the same names, directions, widths and
+order, except that the scan ports are 18 bits wide. Message formats and port
+timing are those of the interface description.
+
+==================  =========  =====  ========  ==================================
+port                direction  width  clock     note
+==================  =========  =====  ========  ==================================
+``clk``             in         1
+``rst_n``           in         1      clk       asserted low
+``desc_valid``      in         1      clk
+``desc_data``       in         64     clk
+``desc_ready``      out        1      clk
+``s_axis_tvalid``   in         1      clk
+``s_axis_tdata``    in         128    clk
+``s_axis_tlast``    in         1      clk
+``s_axis_tready``   out        1      clk
+``res_valid``       out        1      clk
+``res_data``        out        64     clk
+``res_ready``       in         1      clk
+``ring_clk``        in         1
+``ring_rst_n``      in         1      ring_clk  asserted low
+``ring_in_valid``   in         1      ring_clk
+``ring_in_data``    in         48     ring_clk
+``ring_in_ready``   out        1      ring_clk
+``ring_out_valid``  out        1      ring_clk
+``ring_out_data``   out        48     ring_clk
+``ring_out_ready``  in         1      ring_clk
+``scan_en``         in         1
+``scan_in``         in         18               bits 15:0 for the block's chains,
+                                                16 and 17 for the top's (widened)
+``scan_out``        out        18               bits 15:0 from the block's chains,
+                                                16 and 17 from the top's (widened)
+==================  =========  =====  ========  ==================================
+
+Register stages
+~~~~~~~~~~~~~~~
+
+Every stage is an ``ifs_slice_stage``, a full register slice of two
+entries, a main entry and a skid entry. The output valid and data and the
+input ready come straight from flops. At full rate the stage passes one
+beat every cycle with no bubble. While its output is stalled it takes one
+more beat into the skid entry and then drops its ready. A stage of width
+WIDTH holds 2 x WIDTH + 3 flops, and its data flops have no reset.
+
+====================  ========  =====  ==================================  =======  =====
+instance              clock     width  interface                           latency  flops
+====================  ========  =====  ==================================  =======  =====
+``u_desc_stage``      clk       64     ``desc_*`` port to the block        1        131
+``u_stream_stage``    clk       129    ``s_axis_*`` port to the block,     1        261
+                                       ``tlast`` in bit 128
+``u_res_stage``       clk       64     block to the ``res_*`` port         1        131
+``u_ring_in_stage``   ring_clk  48     ``ring_in_*`` port to the block     1        99
+``u_ring_out_stage``  ring_clk  48     block to the ``ring_out_*`` port    1        99
+====================  ========  =====  ==================================  =======  =====
+
+Latencies are in cycles of the stage's clock. The stages hold 721 flops
+and the two reset synchronizers 4 more. Each stage adds one cycle to its
+path, and because it passes a beat every cycle, the block's cycle counts
+and throughput figures hold at the top's ports.
+
+Reset of the top
+~~~~~~~~~~~~~~~~
+
+``rst_n`` enters ``u_core_reset_sync`` and ``ring_rst_n`` enters
+``u_ring_reset_sync``, both the block's ``ifs_reset_sync`` and each in its
+port's domain. The synchronized reset (``core_rst``, ``ring_rst``) resets
+that domain's stages synchronously and, inverted, drives the block's reset
+port of the same domain. The block synchronizes it again inside (see
+Resets), so it leaves reset four edges after the stages.
+
+Edges are counted as under Resets, rising edges of ``clk`` from the first
+edge that samples ``rst_n`` at its new level:
+
+==============================================  ================  ================
+event                                           ``rst_n`` falls   ``rst_n`` rises
+==============================================  ================  ================
+``core_rst`` changes                            after edge 2      after edge 2
+``desc_ready`` and ``s_axis_tready``            low after edge 3  high after edge 3
+``res_valid``                                   low after edge 3
+first beat taken at the top's input ports                         edge 4
+the block's internal reset                      asserted after    released after
+                                                edge 6            edge 6
+the block's readies and valids                  low after edge 7  readies high
+                                                                  after edge 7
+first beat passed into the block                                  edge 8
+==============================================  ================  ================
+
+The block first sees its ``rst_n`` at the new level at the top's edge 3,
+so its edges 4 and 5 under Resets are the top's edges 6 and 7. A source
+that keeps its valid high after the release has beats taken at edges 4
+and 5, which fill the stage, and the next at edge 9. From edge 3 of the
+assertion to edge 3 of the release the stages offer nothing to the block
+and take nothing from it. A transfer at the top's ports that completes at
+edge 3 of the assertion or earlier is discarded, and the block drops its
+own state as under Reset of each domain. ``ring_rst_n`` gives the same
+edges of ``ring_clk`` at ``ring_in_ready`` and ``ring_out_valid``. The
+top's testbench measures these edges at the top's ports and at the
+block's.
+
+Each reset port must be held low for at least four edges of its clock. The
+stages' readies rise after edge L + 3 of a reset that is low for L edges,
+while the block's readies and valids fall only after edge 7. With L below
+4, the result stage or the ring output stage could take a message that the
+block held from before the reset, or the block could take a beat and then
+drop it. As for the block, the descriptor and stream sources must be reset
+with ``rst_n`` (see Reset of the sources).
+
+Scan of the top
+~~~~~~~~~~~~~~~
+
+- There are 18 chains. Chains 0 to 15 are the block's, as under Scan, on
+  ``scan_in[15:0]`` and ``scan_out[15:0]``.
+- Chain 16 holds the top's ``clk`` flops, the three stages in ``clk`` and
+  ``u_core_reset_sync`` (525 flops). Chain 17 holds its ``ring_clk`` flops,
+  the two ring stages and ``u_ring_reset_sync`` (200 flops).
+- The top's chains are stitched at layout, as the block's are. The RTL ties
+  ``scan_out[17:16]`` low and leaves ``scan_in[17:16]`` unconnected, as the
+  block's RTL ties its ``scan_out`` low.
+- As in the block, no chain ends on the first stage of a synchronizer.

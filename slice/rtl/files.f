@@ -1,0 +1,2 @@
+slice/rtl/ifs_slice_stage.sv
+slice/rtl/ifs_slice.sv
