@@ -1862,3 +1862,7 @@ $(addprefix x8-activity-fail-,$(X8_ACTIVITY_FAULTS)): x8-activity-fail-%: $(X8_S
 .PHONY: x8-function
 x8-function: $(X8_SRC)/design.json
 	signoff run signoff/ifs_x8.toml --only lock,design,bench,mutants,coverage --out build/signoff/x8-function
+
+include mk/release201.mk
+include mk/slice_flow.mk
+include mk/slice_bench.mk
