@@ -1,7 +1,8 @@
 # RELEASE 2.0.1: THE TOP'S LAYOUT
-# ifs_slice around release 2.0's block, which is a macro of its release 2.0.1 views (abstract and Liberty)
-# and release 2.0's GDS. Synthesis reads the top's own RTL with the block as a cell of its Liberty; the
-# stock flow then runs with flow/slice.mk and the top's hooks in build/slice/flow.
+# ifs_slice around release 2.0's block, which is a macro of its release 2.0.1 hand-off package (the abstract
+# and Liberty models committed in handoff/2.0.1, which package-check-2.0.1 holds to the views rebuilt from
+# the block) and release 2.0's GDS. Synthesis reads the top's own RTL with the block as a cell of its
+# Liberty; the stock flow then runs with flow/slice.mk and the top's hooks in build/slice/flow.
 SLICE := build/slice
 SLICE_SYNTH := $(SLICE)/synth
 SLICE_FLOORPLAN := $(SLICE)/flow/floorplan
@@ -9,7 +10,7 @@ SLICE_WORK := $(CURDIR)/$(SLICE)/flow
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/ifs_slice/base
 SLICE_LOGS := $(SLICE_WORK)/logs/asap7/ifs_slice/base
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/ifs_slice/base
-SLICE_VIEWS := $(X8)/views-2.0.1
+SLICE_VIEWS := $(SLICE)/views
 SLICE_BLOCK_GDS := $(X8_RESULTS)/6_final.gds
 SLICE_BLOCK_FILES := $(SLICE_VIEWS)/ifs.lef $(SLICE_VIEWS)/ifs_func_slow.lib $(SLICE_VIEWS)/ifs_func_fast.lib
 SLICE_RTL := $(shell grep -v -e '^\s*$$' -e '^\s*\#' slice/rtl/files.f 2>/dev/null)
@@ -22,6 +23,11 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
   YOSYS_EXE=$(shell command -v yosys) IFS_ROOT=$(CURDIR) IFS_BUILD=$(SLICE_WORK) \
   IFS_BLOCK_VIEWS=$(CURDIR)/$(SLICE_VIEWS) IFS_BLOCK_GDS=$(SLICE_BLOCK_GDS) DONT_USE_CELLS="$(PNR_DONT_USE)" \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+# The package's copies, unpacked.
+$(SLICE_VIEWS)/%: handoff/2.0.1/%.gz
+	mkdir -p $(@D)
+	gunzip -c $< >$@
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final
 slice-synth: $(SLICE_SYNTH)/ifs.v
@@ -37,7 +43,7 @@ slice-final: $(SLICE_RESULTS)/6_final.gds
 $(SLICE_SYNTH)/ifs.v: TOP := ifs_slice
 $(SLICE_SYNTH)/ifs.v: MACRO_LIBS := $(SLICE_VIEWS)/ifs_func_slow.lib
 $(SLICE_SYNTH)/ifs.v: SYNTH_LEFS := $(SYNTH_LEFS) $(SLICE_VIEWS)/ifs.lef
-$(SLICE_SYNTH)/ifs.v: $(X8_SRC)/design.json $(call digest,slice_synth,slice/rtl/files.f $(SLICE_RTL) $(SLICE_SDC) \
+$(SLICE_SYNTH)/ifs.v: $(X8_SRC)/design.json $(SLICE_BLOCK_FILES) $(call digest,slice_synth,slice/rtl/files.f $(SLICE_RTL) $(SLICE_SDC) \
   tools/synth.tcl tools/tools.mk flow/kit.mk $(SLICE_BLOCK_FILES))
 	rm -rf $(SLICE_SYNTH) && mkdir -p $(SLICE_SYNTH)
 	printf '%s\n' $(X8_SRC)/rtl/ifs_reset_sync.sv $(SLICE_RTL) >$(SLICE_SYNTH)/files.f
@@ -124,3 +130,9 @@ slice-clock-check-fail: $(SLICE_RESULTS)/3_place.odb $(X8_CHECKS)/clock_final.tx
 
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/6_final.def
 	test -f $@
+
+# SIGN-OFF OF THE TOP
+# The block's own run (x8-201-signoff-run) comes first: the top's levels check reads its report.
+.PHONY: slice-signoff-run
+slice-signoff-run: slice-src $(SLICE_RESULTS)/6_final.gds
+	signoff run signoff/ifs_slice.toml --out build/signoff/ifs_slice

@@ -22,9 +22,9 @@ sdc = ["constraints/slice_shift.sdc"]
 # mode, so shift mode times the block's scan ports through the functional model, which has no scan arcs.
 [[macro]]
 name = "ifs"
-lef = "build/x8/views-2.0.1/ifs.lef"
+lef = "build/slice/views/ifs.lef"
 gds = "build/x8/flow/results/asap7/ifs/base/6_final.gds"
-lib = { slow = "build/x8/views-2.0.1/ifs_func_slow.lib", typical = "build/x8/views-2.0.1/ifs_func_typical.lib", fast = "build/x8/views-2.0.1/ifs_func_fast.lib" }
+lib = { slow = "build/slice/views/ifs_func_slow.lib", typical = "build/slice/views/ifs_func_typical.lib", fast = "build/slice/views/ifs_func_fast.lib" }
 report = "build/signoff/ifs_x8_201/report.json"
 
 [[macro]]
