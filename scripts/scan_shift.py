@@ -231,11 +231,11 @@ class Netlist:
         return sinks
 
 
-def trace_chains(netlist, off_chain):
+def trace_chains(netlist, off_chain, numbers=range(CHAINS)):
     chains = []
     errors = []
     placed = {}
-    for chain in range(CHAINS):
+    for chain in numbers:
         flops = []
         inverted = 0
         clocks = set()
@@ -316,11 +316,12 @@ def read_report(path):
     return report
 
 
-def compare_report(chains, report):
+def compare_report(chains, report, numbers=range(CHAINS), ring_chain=RING_CHAIN):
     errors = []
-    if sorted(report) != list(range(CHAINS)):
+    numbers = list(numbers)
+    if sorted(report) != numbers:
         errors.append(f"chain report lists chains {sorted(report)}")
-    for index, chain in enumerate(chains):
+    for index, chain in zip(numbers, chains):
         if index not in report:
             continue
         expected = report[index]
@@ -336,8 +337,8 @@ def compare_report(chains, report):
                 errors.append(f"chain {index}: {key} {found[key]} in the netlist, {expected[key]} in the report")
         if chain["inverted"] != len(flops) % 2:
             errors.append(f"chain {index}: inversion {chain['inverted']} for {len(flops)} inverting stages")
-    if chains[RING_CHAIN]["clock"] != "ring_clk":
-        errors.append(f"chain {RING_CHAIN} is not on ring_clk")
+    if chains[numbers.index(ring_chain)]["clock"] != "ring_clk":
+        errors.append(f"chain {ring_chain} is not on ring_clk")
     return errors
 
 
