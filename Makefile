@@ -1866,3 +1866,5 @@ x8-function: $(X8_SRC)/design.json
 include mk/release201.mk
 include mk/slice_flow.mk
 include mk/slice_bench.mk
+include mk/slice_checks.mk
+include mk/slice_flat.mk

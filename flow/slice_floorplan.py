@@ -123,7 +123,7 @@ def main():
     with open(os.path.join(args.out, "outline.mk"), "w") as out:
         out.write("export DIE_AREA = %.3f %.3f %.3f %.3f\n" % tuple(die))
         out.write("export CORE_AREA = %.3f %.3f %.3f %.3f\n" % tuple(core))
-        out.write(f"export MACRO_ROWS_HALO_X = {HALO}\nexport MACRO_ROWS_HALO_Y = {HALO}\n")
+        out.write(f"export MACRO_ROWS_HALO_X = {HALO}\nexport MACRO_ROWS_HALO_Y = {HALO}\nexport IFS_MACRO_HALO = {HALO}\n")
         out.write(f"export IFS_M9_OFFSET = {m9_offset}\n")
 
     with open(os.path.join(args.out, "macros.tcl"), "w") as out:

@@ -15,7 +15,7 @@ SLICE_BLOCK_GDS := $(X8_RESULTS)/6_final.gds
 SLICE_BLOCK_FILES := $(SLICE_VIEWS)/ifs.lef $(SLICE_VIEWS)/ifs_func_slow.lib $(SLICE_VIEWS)/ifs_func_fast.lib
 SLICE_RTL := $(shell grep -v -e '^\s*$$' -e '^\s*\#' slice/rtl/files.f 2>/dev/null)
 SLICE_SDC := constraints/slice_flow.sdc
-SLICE_HOOKS := flow/slice.mk flow/slice_pdn.tcl flow/slice_pdn_block.tcl flow/scan_swap.tcl flow/slice_post_floorplan.tcl flow/slice_scan_stitch.tcl flow/place_repair.tcl \
+SLICE_HOOKS := flow/slice.mk flow/slice_pdn.tcl flow/slice_pdn_block.tcl flow/scan_swap.tcl flow/slice_post_floorplan.tcl flow/slice_scan_stitch.tcl flow/slice_place_repair.tcl flow/place_repair.tcl \
   flow/slice_cts_pre.tcl flow/slice_post_cts.tcl flow/set_rc.tcl flow/grt_pre.tcl flow/kit.mk tools/tools.mk $(SLICE_SDC)
 
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/slice.mk \
