@@ -406,7 +406,7 @@ X8_TARGETS = x8-final x8-cts-checks x8-own-checks x8-macro-timing x8-spares-chec
 signoff: final
 	@failed=""; \
 	for target in $(RELEASE_TARGETS) $(ECO_TARGETS) $(GRADE_TARGETS) $(SPARES_TARGETS) $(ECO2_TARGETS) $(LP_TARGETS) \
-	  $(X8_TARGETS); do \
+	  $(X8_TARGETS) $(X8_201_TARGETS) $(SLICE_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -561,7 +561,8 @@ activity-fail-%:
 ci: lp-function model-test reset-x activity activity-fail lp-ci-place lp-ci-scan-shift lp-macro-clocks \
   lp-macro-clocks-fail lp-macro-cases lp-macro-cases-fail lp-macro-scan-fail lp-macro-netlist older-benches \
   x8-function x8-cases-check x8-cases-fail x8-macro-clocks x8-macro-clocks-fail x8-macro-scan-fail x8-reset-x \
-  x8-activity x8-activity-fail x8-ci-place x8-ci-scan-shift
+  x8-activity x8-activity-fail x8-ci-place x8-ci-scan-shift slice-function slice-stage-rate slice-stage-rate-fail \
+  slice-ci-place
 
 .PHONY: lp-function lp-ci-place lp-ci-scan-shift
 lp-function: lp-src

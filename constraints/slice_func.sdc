@@ -12,9 +12,13 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM macros have a typical view only, so they get 10% either way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+# The SRAM macros inside the block have a typical view only, so they get 10% either way where the block's
+# netlist is linked.
+set memories [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_128x64}]
+if {[llength $memories]} {
+  set_timing_derate -early 0.90 -cell_delay $memories
+  set_timing_derate -late 1.10 -cell_delay $memories
+}
 
 # MODE
 # Functional mode: the scan enable is held low.

@@ -36,7 +36,7 @@ export POST_FLOORPLAN_TCL = $(IFS_FLOW)/slice_post_floorplan.tcl
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IFS_FLOW)/slice_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(IFS_FLOW)/slice_place_repair.tcl
-export IFS_BOUNDARY_CELL = BUFx6f_ASAP7_75t_L
+export IFS_BOUNDARY_CELL = BUFx16f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 # Repairs keep 30 ps of setup: routing cost the first run 37 ps against the estimate at global route.
 export SETUP_SLACK_MARGIN = 30

@@ -1,7 +1,8 @@
 # M9 OVER THE BLOCK
 # The grid generator stops the core grid's M9 straps at the block's halo, since the block's M9 supply pins
 # lie where they would run. Each strap that meets the block is carried across it here, over the block's
-# strap of the same net, so that the block is fed along every M9 shape as in its own run.
+# strap of the same net, and joins the top's supply pin as the rest of the strap does, so that the block is
+# fed along every M9 shape as in its own run.
 set block [ord::get_db_block]
 set inst [$block findInst u_ifs]
 if {$inst eq "NULL"} { error "no block u_ifs" }
@@ -16,6 +17,9 @@ set joined 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} { error "no $net_name supply pin" }
+  set bpin [lindex [$bterm getBPins] 0]
   set below {}
   set above {}
   foreach sbox [$swire getWires] {
@@ -43,6 +47,7 @@ foreach net_name {VDD VSS} {
       set y1 [expr {$by1 + $gap}]
     }
     odb::dbSBox_create $swire $m9 $x0 $y0 $x1 $y1 STRIPE
+    odb::dbBox_create $bpin $m9 $x0 $y0 $x1 $y1
     lappend covered [list $x0 $x1]
     incr joined
   }

@@ -1,8 +1,9 @@
 # BOUNDARY BUFFERS
 # Every input of the block except its clocks is driven by a strong buffer standing at its pin. Some inputs
-# run a long unbuffered wire inside the block (about 2 kohm and 20 fF); the block's Liberty model lumps
-# that wire into a pin capacitance, and behind a weak driver its hold there read up to 10 ps better than
-# the flat timing. The buffers keep their place and size through the repairs.
+# run about 100 um of wire inside the block before their first cell (about 2 kohm and 23 fF); the block's
+# Liberty model lumps that wire into a pin capacitance, and behind the stages' own drivers its hold there
+# read up to 10.3 ps better than the flat timing at SS (6.6 ps behind BUFx16f, 7.5 ps behind BUFx24). The
+# buffers keep their place and size through the repairs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set inst [$block findInst u_ifs]

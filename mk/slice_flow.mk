@@ -136,3 +136,22 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/6_final.def
 .PHONY: slice-signoff-run
 slice-signoff-run: slice-src $(SLICE_RESULTS)/6_final.gds
 	signoff run signoff/ifs_slice.toml --out build/signoff/ifs_slice
+
+# RELEASE 2.0.1 IN CI
+# The top's function checks on its RTL (lock, design, bench, mutants, coverage), and its layout through
+# global placement from the committed package with its logs and an early sign-off run.
+.PHONY: slice-function slice-ci-place
+slice-function: slice-src
+	signoff run signoff/ifs_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/slice-function
+
+slice-ci-place: $(SLICE)/flow/gp.def
+	python3 scripts/check_logs.py $(wildcard $(SLICE_LOGS)/1_*.log $(SLICE_LOGS)/2_*.log $(SLICE_LOGS)/3_[123]_*.log)
+	signoff run signoff/ifs_slice.toml --early $< --out build/signoff/slice-early
+
+# RELEASE 2.0.1 IN MAKE SIGNOFF
+# After release 2.0's targets: the mended views, their package and the block's own run, then the top's
+# layout, its clock, scan, equivalence and flat checks with their failing cases, the bench and stage checks,
+# and the top's sign-off run.
+SLICE_TARGETS = slice-final slice-cts-check slice-clock-check slice-clock-check-fail slice-bench slice-stage-rate \
+  slice-stage-rate-fail slice-scan-shift slice-scan-shift-fail slice-equivalence slice-equivalence-fail slice-flat \
+  slice-flat-fail slice-signoff-run

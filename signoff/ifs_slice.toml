@@ -1,5 +1,6 @@
 include = "signoff/ifs_slice.limits.toml"
 design = "slice/design.json"
+cells = 3000     # the top's first synthesis, 2,645 cells with the block as one (runs/slice-1.rst), rounded up
 
 # Release 2.0.1: the top ifs_slice, release 2.0's block as u_ifs with the register stages of its neighbours
 # (runs/slice-1.rst). The block is a hardened macro of its release 2.0.1 views and release 2.0's GDS; its own
