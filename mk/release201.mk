@@ -1,60 +1,158 @@
-# RELEASE 2.0.1: RELEASE 2.0 WITH ITS LEF MENDED
-# Release 2.0's layout and GDS as released. The abstract writer repeats the 66 M9 straps of VDD and VSS as M9
-# obstructions, so a top strap joining a pin reads as a short at sign-off. Release 2.0.1 writes the LEF
-# without them and takes every other view from release 2.0. Its views are in build/x8/views-2.0.1, and the
-# package rules see them through the link views in build/x8/release-2.0.1.
+# RELEASE 2.0.1: RELEASE 2.0 WITH ITS HAND-OFF VIEWS MENDED
+# Release 2.0's layout and GDS as released. Three faults of its views showed at the top and are mended here.
+# The LEF repeated the 66 M9 straps of VDD and VSS as obstructions, its grown obstructions covered the
+# signal pins on M4 and M5 and the block's own wire leaving each pin, and the models had no hold check at
+# rst_n and ring_rst_n, which the top drives from clocked reset synchronizers. Release 2.0.1's views are in
+# build/x8/views-2.0.1, and the package rules see them through the link views in build/x8/release-2.0.1.
+# GDS, netlist and SPEF are release 2.0's.
 X8_201 := $(X8)/release-2.0.1
 X8_201_VIEWS := $(X8)/views-2.0.1
 X8_201_CHECKS := $(X8_201)/checks
-X8_201_COPIED := ifs.gds ifs.v $(foreach corner,$(VIEW_CORNERS),ifs_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),ifs_$(mode).sdc) $(foreach pair,$(VIEW_PAIRS),ifs_$(pair).sdc ifs_$(pair).lib)
+X8_201_COPIED := ifs.gds ifs.v $(foreach corner,$(VIEW_CORNERS),ifs_$(corner).spef)
+X8_201_TIMED := $(foreach mode,$(VIEW_MODES),ifs_$(mode).sdc) $(foreach pair,$(VIEW_PAIRS),ifs_$(pair).sdc ifs_$(pair).lib)
 LEF_OBSTRUCTIONS := python3 scripts/lef_obstructions.py
 
-# LEF WITHOUT SUPPLY OBSTRUCTIONS
-# With IFS_LEF_SUPPLY_PINS_FREE set, every OBS rectangle lying inside a supply pin's rectangle of its layer is
-# taken out of the abstract. Unset, the abstract is the LEF.
-# $(1) database, $(2) LEF
-define view_lef
-IFS_IN=$(1) IFS_LEF=$(2).abstract $(PNR_RUN) flow/write_views.tcl >$(2).log 2>&1 || (tail $(2).log; exit 1)
-$(if $(IFS_LEF_SUPPLY_PINS_FREE),$(LEF_OBSTRUCTIONS) mend $(2).abstract $(2),cp $(2).abstract $(2))
-endef
-
 # VIEWS
-.PHONY: x8-views-2.0.1 x8-201-lef-check x8-201-lef-check-fail x8-201-signoff-run
+.PHONY: x8-views-2.0.1 x8-201-lef-check x8-201-lef-check-fail x8-201-views-check x8-201-model-arcs \
+  x8-201-signoff-run
 x8-views-2.0.1: x8-views
-	$(MAKE) --no-print-directory $(X8_201_VIEWS)/ifs.lef $(addprefix $(X8_201_VIEWS)/,$(X8_201_COPIED))
+	$(MAKE) --no-print-directory $(addprefix $(X8_201_VIEWS)/,ifs.lef $(X8_201_COPIED) $(X8_201_TIMED))
 	mkdir -p $(X8_201) && ln -sfn ../views-2.0.1 $(X8_201)/views
 
 $(addprefix $(X8_201_VIEWS)/,$(X8_201_COPIED)): $(X8_201_VIEWS)/%: $(X8)/views/%
 	mkdir -p $(@D) && cp $< $@
 
-$(X8_201_VIEWS)/ifs.lef: IFS_LEF_SUPPLY_PINS_FREE = 1
-$(X8_201_VIEWS)/ifs.lef: $(X8_RESULTS)/6_final.odb flow/write_views.tcl scripts/lef_obstructions.py
+# LEF ABSTRACT
+# The default abstract (release 2.0's LEF) without the supply straps, and near each edge that holds signal
+# pins the exact shapes of the pins' layer instead of the grown ones: those that reach a pin become part of
+# its port, the rest stay obstructions.
+# The band is 0.5 um deep, about ten tracks of M4 and M5. A top wire ending on a pin reaches at most the
+# pin's 0.084 um, and its end-of-line keep-out (0.025 um ahead, 0.048 um aside) and the widest spacing
+# (0.072 um) take about 0.1 um more, so the grown shapes left past the band stay well clear of it. The
+# band holds about 430 exact shapes, so the LEF stays near release 2.0's size.
+X8_201_BAND := 0.5
+
+$(X8_201_VIEWS)/ifs.lef.abstract: $(X8_RESULTS)/6_final.odb flow/write_views.tcl
 	mkdir -p $(@D)
-	$(call view_lef,$<,$@)
+	IFS_IN=$< IFS_LEF=$@ $(PNR_RUN) flow/write_views.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+# Every shape as drawn, some 2.2 million rectangles (93 MB). Only the shapes in the bands are used.
+$(X8_201_VIEWS)/ifs.lef.exact: $(X8_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	printf '%s\n' "read_db $<" "write_abstract_lef -bloat_factor 0 $@" >$@.tcl
+	$(PNR_RUN) $@.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+$(X8_201_VIEWS)/ifs.lef: $(X8_201_VIEWS)/ifs.lef.abstract $(X8_201_VIEWS)/ifs.lef.exact scripts/lef_obstructions.py
+	$(LEF_OBSTRUCTIONS) mend $< $@ --exact $(X8_201_VIEWS)/ifs.lef.exact --band $(X8_201_BAND)
 
 # LEF CHECK
-# The abstract written here must be release 2.0's LEF exactly, and the mended LEF must differ from it only by
-# the 66 M9 straps.
+# The abstract written here must be release 2.0's LEF exactly. The mended LEF must have no obstruction on
+# a pin, outside the bands the obstructions of release 2.0's LEF less the 66 M9 straps, and in the bands
+# the exact shapes, as obstructions or as ports.
+X8_201_LEF_CHECK = $(LEF_OBSTRUCTIONS) check --reference $(X8)/views/ifs.lef --exact $(X8_201_VIEWS)/ifs.lef.exact \
+  --band $(X8_201_BAND) --dropped M9=66
+
 x8-201-lef-check: x8-views-2.0.1
 	mkdir -p $(X8_201_CHECKS)
 	cmp $(X8_201_VIEWS)/ifs.lef.abstract $(X8)/views/ifs.lef
-	$(LEF_OBSTRUCTIONS) check $(X8_201_VIEWS)/ifs.lef --reference $(X8)/views/ifs.lef --dropped M9=66 \
-	  >$(X8_201_CHECKS)/lef.txt || (cat $(X8_201_CHECKS)/lef.txt; exit 1)
+	$(X8_201_LEF_CHECK) $(X8_201_VIEWS)/ifs.lef >$(X8_201_CHECKS)/lef.txt || (cat $(X8_201_CHECKS)/lef.txt; exit 1)
 	cat $(X8_201_CHECKS)/lef.txt
 
-# The check is seen to fail on release 2.0's LEF, and the script on a LEF cut short inside its obstructions.
-x8-201-lef-check-fail: x8-views
+# The check is seen to fail on release 2.0's LEF and on the abstract with only the pin shapes cut out of
+# its obstructions, and the script on a LEF cut short inside its obstructions.
+x8-201-lef-check-fail: x8-views-2.0.1
 	mkdir -p $(X8_201_CHECKS)/bad
-	! $(LEF_OBSTRUCTIONS) check $(X8)/views/ifs.lef --reference $(X8)/views/ifs.lef --dropped M9=66 \
-	  >$(X8_201_CHECKS)/bad/release-2.0.txt
-	grep -x 'OBS shapes overlapping a supply pin: 66' $(X8_201_CHECKS)/bad/release-2.0.txt
-	grep -m1 '^FAIL ifs OBS M9 .* overlaps supply pin shape' $(X8_201_CHECKS)/bad/release-2.0.txt
+	! $(X8_201_LEF_CHECK) $(X8)/views/ifs.lef >$(X8_201_CHECKS)/bad/release-2.0.txt
+	grep -x 'OBS shapes on a supply pin: 66' $(X8_201_CHECKS)/bad/release-2.0.txt
+	grep -x 'OBS shapes on a signal pin: [1-9][0-9]*' $(X8_201_CHECKS)/bad/release-2.0.txt
+	grep -m1 '^FAIL ifs OBS M9 .* supply pin shape' $(X8_201_CHECKS)/bad/release-2.0.txt
 	grep '^LEF OBS CHECK FAIL' $(X8_201_CHECKS)/bad/release-2.0.txt
+	$(LEF_OBSTRUCTIONS) mend $(X8_201_VIEWS)/ifs.lef.abstract $(X8_201_CHECKS)/bad/pins.lef
+	! $(X8_201_LEF_CHECK) $(X8_201_CHECKS)/bad/pins.lef >$(X8_201_CHECKS)/bad/pins.txt
+	grep -x 'OBS shapes on a supply pin: 0' $(X8_201_CHECKS)/bad/pins.txt
+	grep -m1 '^FAIL ifs OBS M[45] .* signal pin shape' $(X8_201_CHECKS)/bad/pins.txt
+	grep -m1 ' in the band that the exact abstract lacks' $(X8_201_CHECKS)/bad/pins.txt
+	grep '^LEF OBS CHECK FAIL' $(X8_201_CHECKS)/bad/pins.txt
 	sed '/^  OBS/q' $(X8)/views/ifs.lef >$(X8_201_CHECKS)/bad/cut.lef
 	! $(LEF_OBSTRUCTIONS) mend $(X8_201_CHECKS)/bad/cut.lef $(X8_201_CHECKS)/bad/cut.mended.lef \
 	  2>$(X8_201_CHECKS)/bad/cut.txt
 	grep 'file ends inside OBS' $(X8_201_CHECKS)/bad/cut.txt
+
+# TIMING VIEWS
+# Each mode's SDC with its RESETS section rewritten: rst_n is timed as an input of clk with the
+# descriptors' budget, ring_rst_n as an input of ring_clk with the ring's, and neither keeps a hold false
+# path. The view SDCs and models are then written from it as the HAND-OFF VIEWS rules write release 2.0's.
+X8_201_MODES := $(X8_201)/modes
+X8_201_RESETS := --reset rst_n=clk:500 --reset ring_rst_n=ring_clk:4000
+
+$(X8_201_MODES)/%.sdc: constraints/%.sdc scripts/clocked_resets.py
+	mkdir -p $(@D)
+	python3 scripts/clocked_resets.py $< $@ $(X8_201_RESETS)
+
+define x8_201_view_sdc
+$(X8_201_VIEWS)/ifs_$(1)_%.sdc: $(X8_RESULTS)/6_final.odb $(X8_201_VIEWS)/ifs_%.spef $(X8_201_MODES)/$(1).sdc \
+  flow/write_view_sdc.tcl $(IFS_TIMER_SETTINGS)
+	IFS_IN=$$< IFS_MODE_SDC=$(X8_201_MODES)/$(1).sdc IFS_PARASITICS=$(X8_201_VIEWS)/ifs_$$*.spef IFS_CORNER=$$* \
+	  IFS_LIBS="$$(CORNER_LIBS_$$*)" IFS_OUT=$$@ $$(PNR_RUN) flow/write_view_sdc.tcl >$$@.log 2>&1 || (tail $$@.log; exit 1)
+	grep '^MEAN' $$@.log
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call x8_201_view_sdc,$(mode))))
+
+$(foreach mode,$(VIEW_MODES),$(X8_201_VIEWS)/ifs_$(mode).sdc): $(X8_201_VIEWS)/ifs_%.sdc: $(X8_201_VIEWS)/ifs_%_slow.sdc
+	cp $< $@
+
+$(foreach pair,$(VIEW_PAIRS),$(X8_201_VIEWS)/ifs_$(pair).lib): $(X8_201_VIEWS)/ifs_%.lib: $(X8_RESULTS)/6_final.odb \
+  $(X8_201_VIEWS)/ifs_%.sdc flow/write_views.tcl $(IFS_TIMER_SETTINGS)
+	grep -v set_driving_cell $(X8_201_VIEWS)/ifs_$*.sdc >$(X8_201_VIEWS)/ifs_$*.model.sdc
+	IFS_IN=$< IFS_LIB=$@ IFS_LIB_NAME=ifs_$* IFS_SDC=$(X8_201_VIEWS)/ifs_$*.model.sdc \
+	  IFS_PARASITICS=$(X8_201_VIEWS)/ifs_$(call view_corner,$*).spef IFS_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" \
+	  $(PNR_RUN) flow/write_views.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
+
+# VIEW SDC CHECK
+# As views-check, with the rewritten mode SDC standing for the block's own, since the block's own leaves
+# the reset ports untimed for hold and would differ from the view SDC at them by design. The rewrite itself
+# is held apart: the view SDCs must be release 2.0's line for line outside the RESETS section.
+X8_201_VIEW_CHECK := $(X8_201)/view-check
+
+x8-201-views-check: $(foreach pair,$(VIEW_PAIRS),$(X8_201_VIEW_CHECK)/$(pair).txt)
+	@cat $^
+	for pair in $(VIEW_PAIRS); do \
+	  diff <(sed '/^# RESETS/,/^$$/d' $(X8)/views/ifs_$$pair.sdc) <(sed '/^# RESETS/,/^$$/d' $(X8_201_VIEWS)/ifs_$$pair.sdc) \
+	    >/dev/null || { echo "FAIL: ifs_$$pair.sdc differs from release 2.0's outside RESETS"; exit 1; }; \
+	done; echo "every view SDC is release 2.0's outside RESETS"
+
+$(X8_201_VIEW_CHECK)/%.txt: $(X8_201_VIEWS)/ifs_%.sdc $(X8_201_VIEWS)/ifs.v $(X8_RESULTS)/6_final.odb \
+  $(addprefix $(X8_201_MODES)/,$(addsuffix .sdc,$(VIEW_MODES))) flow/check_view_sdc.tcl flow/report_mode_slack.tcl \
+  scripts/compare_slack.py $(IFS_TIMER_SETTINGS)
+	mkdir -p $(@D)
+	IFS_IN=$(X8_RESULTS)/6_final.odb IFS_SDC=$(X8_201_MODES)/$(call view_mode,$*).sdc IFS_MODE=$(call view_mode,$*) \
+	  IFS_CORNER=$(call view_corner,$*) IFS_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" \
+	  IFS_PARASITICS=$(X8_201_VIEWS)/ifs_$(call view_corner,$*).spef IFS_OUT=$(@D)/$*.flow.txt \
+	  $(PNR_RUN) flow/report_mode_slack.tcl >$(@D)/$*.flow.log 2>&1 || (tail $(@D)/$*.flow.log; exit 1)
+	printf '%s\n' "set view_liberty {$(CORNER_LIBS_$(call view_corner,$*))}" "set view_netlist $(abspath $(X8_201_VIEWS)/ifs.v)" \
+	  "set view_parasitics $(abspath $(X8_201_VIEWS)/ifs_$(call view_corner,$*).spef)" \
+	  "set view_sdc $(abspath $<)" "set view_mode $(call view_mode,$*)" "set view_corner $(call view_corner,$*)" \
+	  "set view_report $(abspath $(@D)/$*).view.txt" "set view_timer_settings {$(IFS_TIMER_SETTINGS)}" \
+	  "source $(CURDIR)/flow/check_view_sdc.tcl" >$(@D)/$*.tcl
+	env -i $(PNR_RUN) $(@D)/$*.tcl >$(@D)/$*.view.log 2>&1 || \
+	  (cat $(@D)/$*.view.txt; tail -3 $(@D)/$*.view.log; exit 1)
+	python3 scripts/compare_slack.py $(@D)/$*.flow.txt $(@D)/$*.view.txt >$@.tmp || (cat $@.tmp; exit 1)
+	mv $@.tmp $@
+
+# RESET ARCS OF THE MODELS
+# Every model of release 2.0.1 must hold a setup and a hold check at both reset pins. Release 2.0's are
+# seen to fail, having setup checks alone there.
+MODEL_ARCS = IFS_PINS="rst_n ring_rst_n" IFS_ROLES="setup hold" $(PNR_RUN) scripts/model_arcs.tcl
+
+x8-201-model-arcs: x8-views-2.0.1 scripts/model_arcs.tcl
+	mkdir -p $(X8_201_CHECKS)/bad
+	IFS_MODELS="$(foreach pair,$(VIEW_PAIRS),$(X8_201_VIEWS)/ifs_$(pair).lib)" IFS_OUT=$(X8_201_CHECKS)/model_arcs.txt \
+	  $(MODEL_ARCS) >$(X8_201_CHECKS)/model_arcs.log 2>&1 || (cat $(X8_201_CHECKS)/model_arcs.txt; exit 1)
+	cat $(X8_201_CHECKS)/model_arcs.txt
+	! IFS_MODELS="$(foreach pair,$(VIEW_PAIRS),$(X8)/views/ifs_$(pair).lib)" IFS_OUT=$(X8_201_CHECKS)/bad/model_arcs.txt \
+	  $(MODEL_ARCS) >$(X8_201_CHECKS)/bad/model_arcs.log 2>&1
+	cat $(X8_201_CHECKS)/bad/model_arcs.txt
+	test $$(grep -c '^FAIL .* no hold check' $(X8_201_CHECKS)/bad/model_arcs.txt) -eq $(words $(VIEW_PAIRS) $(VIEW_PAIRS))
 
 # PACKAGE
 $(eval $(call package_rules,2.0.1,$(X8_201),x8-views-2.0.1))
@@ -65,4 +163,4 @@ x8-201-signoff-run: x8-src package-2.0.1
 	signoff run signoff/ifs_x8_201.toml --out build/signoff/ifs_x8_201
 
 X8_201_TARGETS = package-check-2.0.1 package-check-fail-2.0.1 x8-201-lef-check x8-201-lef-check-fail \
-  x8-201-signoff-run
+  x8-201-views-check x8-201-model-arcs x8-201-signoff-run

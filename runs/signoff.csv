@@ -117,3 +117,21 @@ ifs_x8,setup_slack_ns,0.03515
 ifs_x8,synth_cells,57944
 ifs_x8,timed_endpoints,36305
 ifs_x8,wire_length_um,494137
+ifs_x8_201,bench_cycles_per_pair,573.6
+ifs_x8_201,bench_cycles_per_pair_single,568
+ifs_x8_201,bench_lanes,8
+ifs_x8_201,cell_area_um2,10008
+ifs_x8_201,core_area_um2,31653.1
+ifs_x8_201,die_area_um2,38124.7
+ifs_x8_201,excepted_endpoints,617
+ifs_x8_201,exceptions,20
+ifs_x8_201,hold_slack_ns,0.013768
+ifs_x8_201,max_delays_ns,11
+ifs_x8_201,pair_cycles_at_4_lanes,1147.2
+ifs_x8_201,pair_cycles_single_filter,1136
+ifs_x8_201,period_ns,1
+ifs_x8_201,power_mw,62.9352
+ifs_x8_201,setup_slack_ns,0.03515
+ifs_x8_201,synth_cells,57944
+ifs_x8_201,timed_endpoints,36305
+ifs_x8_201,wire_length_um,494137

@@ -49,9 +49,12 @@ set_output_delay -clock ring_clk -max 3944.727 [get_ports {scan_out[15]}]
 set_output_delay -clock ring_clk -min -55.273 [get_ports {scan_out[15]}]
 
 # RESETS
-# Both resets are asynchronous and enter two-stage synchronizers: bound the wire, leave hold to the synchronizer.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Each reset is timed as an input of its own clock, because the top drives it from a reset synchronizer
+# clocked by that clock. The budgets are those of other inputs of the same clock: rst_n 500 ps, ring_rst_n 4000 ps.
+set_input_delay -clock clk -max 756.856 [get_ports rst_n]
+set_input_delay -clock clk -min 256.856 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 4055.273 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 55.273 [get_ports ring_rst_n]
 
 # CROSSINGS
 # The chains never mix the two clocks, but the capture paths between them stay unrelated in this mode too.
