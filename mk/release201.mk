@@ -10,7 +10,7 @@ X8_201_VIEWS := $(X8)/views-2.0.1
 X8_201_CHECKS := $(X8_201)/checks
 X8_201_COPIED := ifs.gds ifs.v $(foreach corner,$(VIEW_CORNERS),ifs_$(corner).spef)
 X8_201_TIMED := $(foreach mode,$(VIEW_MODES),ifs_$(mode).sdc) $(foreach pair,$(VIEW_PAIRS),ifs_$(pair).sdc ifs_$(pair).lib)
-LEF_OBSTRUCTIONS := python3 scripts/lef_obstructions.py
+LEF_OBSTRUCTIONS := $(PYTHON_EXE) scripts/lef_obstructions.py
 
 # VIEWS
 .PHONY: x8-views-2.0.1 x8-201-lef-check x8-201-lef-check-fail x8-201-views-check x8-201-model-arcs \
@@ -23,45 +23,68 @@ $(addprefix $(X8_201_VIEWS)/,$(X8_201_COPIED)): $(X8_201_VIEWS)/%: $(X8)/views/%
 	mkdir -p $(@D) && cp $< $@
 
 # LEF ABSTRACT
-# The default abstract (release 2.0's LEF) without the supply straps, and near each edge that holds signal
-# pins the exact shapes of the pins' layer instead of the grown ones: those that reach a pin become part of
-# its port, the rest stay obstructions.
-# The band is 0.5 um deep, about ten tracks of M4 and M5. A top wire ending on a pin reaches at most the
-# pin's 0.084 um, and its end-of-line keep-out (0.025 um ahead, 0.048 um aside) and the widest spacing
-# (0.072 um) take about 0.1 um more, so the grown shapes left past the band stay well clear of it. The
-# band holds about 430 exact shapes, so the LEF stays near release 2.0's size.
+# The default abstract (release 2.0's LEF) without the supply straps, and with the exact shapes of the
+# pins' layer in two places: a band along each edge that holds signal pins, and around each pin's own
+# wire on that layer, which runs from the pin to its first via. The wire goes whole into the pin's port,
+# and the other exact shapes there stay obstructions.
+# The band is 0.5 um deep, about ten tracks of M4 and M5. The clearance around a pin's wire is the largest
+# end-of-line keep-out extension or spacing of the layer in the technology LEF (0.072 um on M4 and M5), so
+# no grown obstruction comes near the end or the side of the wire that the top's router joins, and no
+# other net of the top fits beside it. A wire that stopped at the band line instead, with the grown
+# obstruction going on from there, gave the top end-of-line keep-out markers against the block.
 X8_201_BAND := 0.5
+X8_201_TECH := $(ASAP7)/lef/asap7_tech_1x_201209.lef
 
 $(X8_201_VIEWS)/ifs.lef.abstract: $(X8_RESULTS)/6_final.odb flow/write_views.tcl
 	mkdir -p $(@D)
 	IFS_IN=$< IFS_LEF=$@ $(PNR_RUN) flow/write_views.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
 
-# Every shape as drawn, some 2.2 million rectangles (93 MB). Only the shapes in the bands are used.
+# Every shape as drawn, some 2.2 million rectangles (93 MB). Only the shapes of M4 and M5 are used.
 $(X8_201_VIEWS)/ifs.lef.exact: $(X8_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	printf '%s\n' "read_db $<" "write_abstract_lef -bloat_factor 0 $@" >$@.tcl
 	$(PNR_RUN) $@.tcl >$@.log 2>&1 || (tail $@.log; exit 1)
 
-$(X8_201_VIEWS)/ifs.lef: $(X8_201_VIEWS)/ifs.lef.abstract $(X8_201_VIEWS)/ifs.lef.exact scripts/lef_obstructions.py
-	$(LEF_OBSTRUCTIONS) mend $< $@ --exact $(X8_201_VIEWS)/ifs.lef.exact --band $(X8_201_BAND)
+$(X8_201_VIEWS)/ifs.lef.mended: $(X8_201_VIEWS)/ifs.lef.abstract $(X8_201_VIEWS)/ifs.lef.exact $(X8_201_TECH) \
+  scripts/lef_obstructions.py
+	$(LEF_OBSTRUCTIONS) mend $< $@ --exact $(X8_201_VIEWS)/ifs.lef.exact --band $(X8_201_BAND) --tech $(X8_201_TECH)
+
+# The layers without pins, M9 aside, are obstructed over the whole block. The grown obstructions left
+# pockets open to the block's edge (one on M6 at the west edge, 1.3 um deep), and the top's router jogged
+# into one and missed spacing to the abstract there. M8 carries only the block's straps, which the top
+# does not join.
+X8_201_COVERED := M1,M2,M3,M6,M7,M8
+LEF_COVER := python3 scripts/lef_cover.py
+
+$(X8_201_VIEWS)/ifs.lef: $(X8_201_VIEWS)/ifs.lef.mended scripts/lef_cover.py
+	$(LEF_COVER) cover $< $@ --layers $(X8_201_COVERED)
 
 # LEF CHECK
 # The abstract written here must be release 2.0's LEF exactly. The mended LEF must have no obstruction on
-# a pin, outside the bands the obstructions of release 2.0's LEF less the 66 M9 straps, and in the bands
-# the exact shapes, as obstructions or as ports.
+# or touching a pin shape, each pin's port must be its own wire on its layer, outside the bands and the
+# cleared wires the obstructions must be those of release 2.0's LEF less the 66 M9 straps, and within them
+# exactly the exact metal, as obstructions or as ports.
 X8_201_LEF_CHECK = $(LEF_OBSTRUCTIONS) check --reference $(X8)/views/ifs.lef --exact $(X8_201_VIEWS)/ifs.lef.exact \
-  --band $(X8_201_BAND) --dropped M9=66
+  --band $(X8_201_BAND) --tech $(X8_201_TECH) --dropped M9=66
 
 x8-201-lef-check: x8-views-2.0.1
 	mkdir -p $(X8_201_CHECKS)
 	cmp $(X8_201_VIEWS)/ifs.lef.abstract $(X8)/views/ifs.lef
-	$(X8_201_LEF_CHECK) $(X8_201_VIEWS)/ifs.lef >$(X8_201_CHECKS)/lef.txt || (cat $(X8_201_CHECKS)/lef.txt; exit 1)
+	$(X8_201_LEF_CHECK) $(X8_201_VIEWS)/ifs.lef.mended >$(X8_201_CHECKS)/lef.txt || (cat $(X8_201_CHECKS)/lef.txt; exit 1)
 	cat $(X8_201_CHECKS)/lef.txt
+	$(LEF_COVER) check $(X8_201_VIEWS)/ifs.lef --reference $(X8_201_VIEWS)/ifs.lef.mended --layers $(X8_201_COVERED) \
+	  >$(X8_201_CHECKS)/cover.txt || (cat $(X8_201_CHECKS)/cover.txt; exit 1)
+	cat $(X8_201_CHECKS)/cover.txt
 
-# The check is seen to fail on release 2.0's LEF and on the abstract with only the pin shapes cut out of
-# its obstructions, and the script on a LEF cut short inside its obstructions.
+# The check is seen to fail on release 2.0's LEF, on the abstract with only the pin shapes cut out of its
+# obstructions, and on a LEF mended without clearance, whose pin wires end against grown obstructions; the
+# cover check on the mended LEF before its layers are covered.
+# The script is seen to fail on a LEF cut short inside its obstructions.
 x8-201-lef-check-fail: x8-views-2.0.1
 	mkdir -p $(X8_201_CHECKS)/bad
+	! $(LEF_COVER) check $(X8_201_VIEWS)/ifs.lef.mended --reference $(X8_201_VIEWS)/ifs.lef.mended \
+	  --layers $(X8_201_COVERED) >$(X8_201_CHECKS)/bad/uncovered.txt
+	grep -x 'FAIL M6: [0-9]* obstructions, not the whole block' $(X8_201_CHECKS)/bad/uncovered.txt
 	! $(X8_201_LEF_CHECK) $(X8)/views/ifs.lef >$(X8_201_CHECKS)/bad/release-2.0.txt
 	grep -x 'OBS shapes on a supply pin: 66' $(X8_201_CHECKS)/bad/release-2.0.txt
 	grep -x 'OBS shapes on a signal pin: [1-9][0-9]*' $(X8_201_CHECKS)/bad/release-2.0.txt
@@ -71,8 +94,15 @@ x8-201-lef-check-fail: x8-views-2.0.1
 	! $(X8_201_LEF_CHECK) $(X8_201_CHECKS)/bad/pins.lef >$(X8_201_CHECKS)/bad/pins.txt
 	grep -x 'OBS shapes on a supply pin: 0' $(X8_201_CHECKS)/bad/pins.txt
 	grep -m1 '^FAIL ifs OBS M[45] .* signal pin shape' $(X8_201_CHECKS)/bad/pins.txt
-	grep -m1 ' in the band that the exact abstract lacks' $(X8_201_CHECKS)/bad/pins.txt
+	grep -m1 ' in a changed area that the exact abstract lacks' $(X8_201_CHECKS)/bad/pins.txt
+	grep -m1 ' missing from the port' $(X8_201_CHECKS)/bad/pins.txt
 	grep '^LEF OBS CHECK FAIL' $(X8_201_CHECKS)/bad/pins.txt
+	$(LEF_OBSTRUCTIONS) mend $(X8_201_VIEWS)/ifs.lef.abstract $(X8_201_CHECKS)/bad/bare.lef \
+	  --exact $(X8_201_VIEWS)/ifs.lef.exact --band $(X8_201_BAND) --tech $(X8_201_TECH) --clearance 0
+	! $(X8_201_LEF_CHECK) $(X8_201_CHECKS)/bad/bare.lef >$(X8_201_CHECKS)/bad/bare.txt
+	grep -x 'OBS shapes on a signal pin: [1-9][0-9]*' $(X8_201_CHECKS)/bad/bare.txt
+	grep -m1 '^FAIL ifs OBS M[45] .* signal pin shape' $(X8_201_CHECKS)/bad/bare.txt
+	grep '^LEF OBS CHECK FAIL' $(X8_201_CHECKS)/bad/bare.txt
 	sed '/^  OBS/q' $(X8)/views/ifs.lef >$(X8_201_CHECKS)/bad/cut.lef
 	! $(LEF_OBSTRUCTIONS) mend $(X8_201_CHECKS)/bad/cut.lef $(X8_201_CHECKS)/bad/cut.mended.lef \
 	  2>$(X8_201_CHECKS)/bad/cut.txt

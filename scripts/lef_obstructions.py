@@ -6,8 +6,11 @@ from collections import Counter, defaultdict
 from dataclasses import dataclass, field
 from decimal import Decimal, InvalidOperation
 
+import klayout.db as kdb
+
 SUPPLY_USES = ("POWER", "GROUND")
 TOKEN = re.compile(r'"[^"\n]*"|[^\s;"]+|;')
+DBU = 1000  # per um
 
 
 class LefError(Exception):
@@ -213,50 +216,14 @@ def read(path):
 
 
 # GEOMETRY
-# Rectangles are (x1, y1, x2, y2) in Decimal microns, so cuts and joins are exact. Shapes that share an
-# edge or a corner touch.
+# Rectangles are (x1, y1, x2, y2) in Decimal microns. Shapes that share an edge or a corner touch.
 
 def inside(rect, outer):
     return outer[0] <= rect[0] and outer[1] <= rect[1] and rect[2] <= outer[2] and rect[3] <= outer[3]
 
 
-def overlaps(rect, other):
-    return rect[0] < other[2] and other[0] < rect[2] and rect[1] < other[3] and other[1] < rect[3]
-
-
 def touches(rect, other):
     return rect[0] <= other[2] and other[0] <= rect[2] and rect[1] <= other[3] and other[1] <= rect[3]
-
-
-def clip(rect, box):
-    piece = max(rect[0], box[0]), max(rect[1], box[1]), min(rect[2], box[2]), min(rect[3], box[3])
-    return piece if piece[0] < piece[2] and piece[1] < piece[3] else None
-
-
-def subtract(rect, cutters):
-    pieces = [rect]
-    for cut in cutters:
-        left = []
-        for piece in pieces:
-            if not overlaps(piece, cut):
-                left.append(piece)
-                continue
-            x1, y1, x2, y2 = piece
-            middle_y1, middle_y2 = max(y1, cut[1]), min(y2, cut[3])
-            strips = [(x1, y1, x2, cut[1]), (x1, cut[3], x2, y2),
-                      (x1, middle_y1, cut[0], middle_y2), (cut[2], middle_y1, x2, middle_y2)]
-            left += [strip for strip in strips if strip[0] < strip[2] and strip[1] < strip[3]]
-        pieces = left
-    return pieces
-
-
-def split(rect, boxes):
-    """The pieces of rect inside the boxes, and those outside."""
-    within, rest = [], [rect]
-    for box in boxes:
-        within += [piece for piece in (clip(part, box) for part in rest) if piece]
-        rest = [piece for part in rest for piece in subtract(part, [box])]
-    return within, rest
 
 
 class Index:
@@ -285,10 +252,6 @@ class Index:
                 for key, other in self.squares.get((column, row), ()):
                     found[key] = other
         return found.items()
-
-
-def covered(macro, layer, rect):
-    return any(inside(rect, pin) for pin in macro.supply.get(layer, []))
 
 
 def obstructions(macro):
@@ -337,42 +300,116 @@ def describe(layer_bands):
                      for layer, boxes in sorted(layer_bands.items()))
 
 
-# COMPONENTS
-# Band shapes that touch a pin, directly or through other band shapes of its layer, are metal of the pin's
-# own net. Two pins in one component would be a short in the exact abstract.
+# REGIONS
+# Regions are in database units of 1 nm. Every coordinate of the abstracts must fall on that grid.
 
-def components(macro, layer, shapes):
-    pins = [(name, rect) for name, _, pin_layer, rect in pin_shapes(macro) if pin_layer == layer]
-    items = [(index, rect) for index, rect in enumerate(shapes)] + \
-        [(len(shapes) + index, rect) for index, (_, rect) in enumerate(pins)]
-    parent = list(range(len(items)))
+def to_box(rect):
+    values = [value * DBU for value in rect]
+    if any(value != value.to_integral_value() for value in values):
+        raise LefError(f"{show(rect)} is off the {1 / DBU} um grid")
+    return kdb.Box(*(int(value) for value in values))
 
-    def root(key):
-        while parent[key] != key:
-            parent[key] = parent[parent[key]]
-            key = parent[key]
-        return key
 
-    index = Index()
-    for key, rect in items:
-        for other, other_rect in index.near(rect):
-            if touches(rect, other_rect):
-                parent[root(key)] = root(other)
-        index.add(key, rect)
+def to_rect(box):
+    return tuple(Decimal(value) / DBU for value in (box.left, box.bottom, box.right, box.top))
 
-    owners = {}
-    for position, (name, _) in enumerate(pins):
-        top = root(len(shapes) + position)
-        if owners.setdefault(top, name) != name:
-            raise LefError(f"MACRO {macro.name}: {layer} shapes join pins {owners[top]} and {name}")
-    return [owners.get(root(key)) for key in range(len(shapes))]
+
+def region(rects):
+    return kdb.Region([to_box(rect) for rect in rects])
+
+
+def rectangles(area):
+    """The area as few rectangles as the two slicings give."""
+    if not area.non_rectilinear().is_empty():
+        raise LefError(f"area at {area.bbox()} is not rectilinear")
+    best = None
+    for mode in (kdb.Polygon.TD_htrapezoids, kdb.Polygon.TD_vtrapezoids):
+        pieces = [polygon.bbox() for polygon in area.decompose_trapezoids_to_region(mode).each()]
+        if best is None or len(pieces) < len(best):
+            best = pieces
+    return sorted((to_rect(box) for box in best), key=lambda rect: (rect[1], rect[0]))
+
+
+def outline(area):
+    boxes = [polygon.bbox() for polygon in area.each()]
+    return ", ".join(show(to_rect(box)) for box in boxes[:3]) + (f" and {len(boxes) - 3} more" if len(boxes) > 3 else "")
+
+
+# PIN METAL
+# The exact shapes of a pin's layer that touch the pin, directly or through other shapes of that layer, are
+# the pin's own wire up to its first via. Two pins in one component would be a short in the exact abstract.
+
+class PinMetal:
+    def __init__(self, macro, drawn, layer):
+        pins = [(name, rect) for name, _, pin_layer, rect in pin_shapes(macro) if pin_layer == layer]
+        self.drawn = [rect for drawn_layer, rect in obstructions(drawn) if drawn_layer == layer]
+        raw = region(self.drawn)
+        raw.merged_semantics = False
+        pin_area = region(rect for _, rect in pins)
+        self.metal = (raw + pin_area).merged()
+        self.components = self.metal.interacting(pin_area)
+        self.owned = defaultdict(kdb.Region)  # pin name -> its component
+        self.shapes = defaultdict(list)  # pin name -> exact rects of its component
+        for polygon in self.components.each():
+            names = sorted({name for name, rect in pins if polygon.touches(to_box(rect))})
+            if len(names) > 1:
+                raise LefError(f"MACRO {macro.name}: {layer} shapes join pins {' and '.join(names)}")
+            self.owned[names[0]].insert(polygon)
+        for name, area in self.owned.items():
+            self.shapes[name] = [to_rect(box) for box in (polygon.bbox() for polygon in raw.inside(area).each())]
+
+    def cleared(self, reach):
+        return self.components.sized(int(reach * DBU)).merged()
+
+
+# CLEARANCES
+# A pin's wire is kept clear of grown obstructions by the largest of its layer's end-of-line keep-out
+# extensions and spacings. More clearance must be avoided: a gap wider than a spacing, a wire and the wide
+# spacing lets the top's router run other nets inside the block beside the pin's wire, where it was seen
+# to leave spacing violations against the obstructions.
+
+def clearances(tech_path, layers):
+    try:
+        with open(tech_path, encoding="utf-8") as handle:
+            text = "".join(line.split("#", 1)[0] + "\n" for line in handle)
+    except (OSError, UnicodeDecodeError) as error:
+        raise LefError(f"{tech_path}: {error}")
+    found = {}
+    for layer in layers:
+        body = re.search(rf"^\s*LAYER\s+{re.escape(layer)}\s*$(.*?)^\s*END\s+{re.escape(layer)}\s*$", text, re.M | re.S)
+        if not body:
+            raise LefError(f"{tech_path}: no LAYER {layer}")
+        body = body.group(1)
+        keepouts = [Decimal(value) for match in re.findall(r"EOLKEEPOUT\s+\S+\s+EXTENSION\s+(\S+)\s+(\S+)\s+(\S+)", body)
+                    for value in match]
+        spacings = [Decimal(value) for value in re.findall(r"\bSPACING\s+([0-9.]+)", body)]
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([^;]*);", body)
+        if table:
+            lengths, *rows = table.group(1).split("WIDTH")
+            count = len(lengths.split())
+            spacings += [Decimal(value) for row in rows for value in row.split()[1:1 + count]]
+        if not keepouts or not spacings:
+            raise LefError(f"{tech_path}: LAYER {layer} has no LEF58_EOLKEEPOUT or no spacing")
+        found[layer] = max(keepouts + spacings)
+    return found
+
+
+def changed_areas(macro, drawn, depth, tech_path, clearance=None):
+    """Per pin layer: the bands and the cleared pin wires, and the pin metal."""
+    layer_bands = bands(macro, depth)
+    reach = clearances(tech_path, layer_bands) if clearance is None else dict.fromkeys(layer_bands, clearance)
+    metals, areas = {}, {}
+    for layer, boxes in layer_bands.items():
+        metals[layer] = PinMetal(macro, drawn, layer)
+        areas[layer] = (region(boxes) + metals[layer].cleared(reach[layer])).merged()
+    return areas, metals, reach
 
 
 # MEND
-# OBS rectangles lose the parts that lie on a pin shape of their layer, which takes the 66 M9 straps
-# out. With an exact abstract, the OBS of each pin layer within the band is replaced by the exact shapes
-# of the band: those joined to a pin are written into its port, the rest as OBS. Every other line is
-# written back as it was.
+# OBS rectangles lose the parts that lie on a pin shape of their layer, which takes the 66 M9 straps out.
+# With an exact abstract, each pin layer's OBS is changed within the bands and around every pin's wire:
+# the wire goes into the pin's port whole, and the rest of the exact metal there is written as OBS. Every
+# other line is written back as it was.
 
 class Edits:
     def __init__(self, reader):
@@ -404,7 +441,7 @@ class Edits:
                 handle.writelines(self.after.get(number, ()))
 
 
-def mend(source, destination, exact_path=None, depth=None):
+def mend(source, destination, exact_path=None, depth=None, tech_path=None, clearance=None):
     reader, macros = read(source)
     if not any(macro.supply for macro in macros):
         raise LefError(f"{source}: no pin with USE POWER or USE GROUND")
@@ -415,57 +452,58 @@ def mend(source, destination, exact_path=None, depth=None):
     notes = []
 
     for macro in macros:
-        layer_bands = {}
+        areas, metals, reach = {}, {}, {}
         if exact_path:
             if macro.name not in exact:
                 raise LefError(f"{exact_path}: no MACRO {macro.name}")
             if exact[macro.name].pins != macro.pins:
                 raise LefError(f"{exact_path}: pins of MACRO {macro.name} differ from {source}")
-            layer_bands = bands(macro, depth)
-        pins_by_layer = defaultdict(list)
+            areas, metals, reach = changed_areas(macro, exact[macro.name], depth, tech_path, clearance)
+        cutters = defaultdict(kdb.Region)
         for _, _, layer, rect in pin_shapes(macro):
-            pins_by_layer[layer].append(rect)
+            cutters[layer].insert(to_box(rect))
+        for layer, area in areas.items():
+            cutters[layer] += area
 
-        # Default abstract, less pins and bands
+        # Default abstract, less pins and changed areas
         cut, left, last = Counter(), 0, {}
         for group in macro.groups:
             layer = group.layer.words[1]
             last[layer] = group.shapes[-1][1] if group.shapes else group.layer
-            cutters = pins_by_layer.get(layer, []) + layer_bands.get(layer, [])
+            cutter = cutters.get(layer, kdb.Region())
+            shapes = region(rect for rect, _ in group.shapes)
+            shapes.merged_semantics = False
+            hit = {polygon.bbox() for polygon in shapes.overlapping(cutter).each()}
             keep = 0
             for rect, statement in group.shapes:
-                pieces = subtract(rect, [box for box in cutters if overlaps(rect, box)])
-                if pieces == [rect]:
+                box = to_box(rect)
+                if box not in hit:
                     keep += 1
                     continue
+                pieces = rectangles(kdb.Region(box) - cutter)
                 edits.drop(statement)
                 edits.insert(statement, [edits.rect_line(statement, piece) for piece in pieces])
                 cut[layer] += 1
                 keep += len(pieces)
-            if group.shapes and not keep and layer not in layer_bands:
+            if group.shapes and not keep and layer not in areas:
                 for statement in [group.layer] + group.others:
                     edits.drop(statement)
             left += keep if group.shapes else 1
 
-        # Exact shapes of the bands
+        # Exact shapes of the changed areas
         moved, kept = Counter(), Counter()
-        for layer, boxes in sorted(layer_bands.items()):
-            shapes = [piece for exact_layer, rect in obstructions(exact[macro.name]) if exact_layer == layer
-                      for piece in split(rect, boxes)[0]]
-            owners = components(macro, layer, shapes)
-            ports, blocked = defaultdict(list), []
-            for shape, owner in zip(shapes, owners):
-                if owner is None:
-                    blocked.append(shape)
-                elif not any(inside(shape, rect) for pin_layer, rect in macro.pins[owner][1] if pin_layer == layer):
-                    ports[owner].append(shape)
-            for owner, added in ports.items():
+        for layer, area in sorted(areas.items()):
+            metal = metals[layer]
+            for owner, shapes in sorted(metal.shapes.items()):
+                pins = [rect for pin_layer, rect in macro.pins[owner][1] if pin_layer == layer]
+                added = [shape for shape in shapes if not any(inside(shape, pin) for pin in pins)]
                 statement = [statement for pin_layer, _, statement in macro.ports[owner] if pin_layer == layer][-1]
                 edits.insert(statement, [edits.rect_line(statement, shape) for shape in added])
                 moved[layer] += len(added)
+            blocked = rectangles((metal.metal - metal.components) & area)
             if blocked:
                 if layer not in last:
-                    raise LefError(f"MACRO {macro.name}: no OBS LAYER {layer} to put the band's shapes in")
+                    raise LefError(f"MACRO {macro.name}: no OBS LAYER {layer} to put the exact shapes in")
                 like = next(statement for group in macro.groups for _, statement in group.shapes)
                 edits.insert(last[layer], [edits.rect_line(like, shape) for shape in blocked])
                 kept[layer] += len(blocked)
@@ -475,11 +513,12 @@ def mend(source, destination, exact_path=None, depth=None):
             edits.drop(macro.obs_end)
 
         layers = ", ".join(f"{layer} {count}" for layer, count in sorted(cut.items())) or "none"
-        notes.append(f"{macro.name}: OBS rectangles cut at pins or bands: {sum(cut.values())} ({layers})")
-        if layer_bands:
-            notes.append(f"{macro.name}: bands of {depth} um on {describe(layer_bands)}")
-            for layer in sorted(layer_bands):
-                notes.append(f"{macro.name}: {layer} band shapes {moved[layer]} into ports, {kept[layer]} as OBS")
+        notes.append(f"{macro.name}: OBS rectangles cut at pins or changed areas: {sum(cut.values())} ({layers})")
+        if areas:
+            notes.append(f"{macro.name}: bands of {depth} um on {describe(bands(macro, depth))}")
+            for layer in sorted(areas):
+                notes.append(f"{macro.name}: {layer} pin wires cleared by {reach[layer]} um, "
+                             f"{moved[layer]} exact shapes into ports, {kept[layer]} as OBS")
 
     edits.write(destination)
     for note in notes:
@@ -487,12 +526,12 @@ def mend(source, destination, exact_path=None, depth=None):
 
 
 # CHECK
-# Against the abstract it came from: the same pins, each perhaps with shapes that join it within its
-# layer's band; no OBS shape on a pin shape of its layer; outside the bands, the reference's OBS less its
-# pin shapes; within them, with the exact abstract, exactly its shapes, as OBS or as ports. Port shapes
-# may abut OBS only on the band's inner line, where the block's wire runs on under the grown shapes.
+# Against the abstract it came from: the same pins, each perhaps with the exact shapes of its own wire on
+# its layer and no others; no OBS shape on or touching a pin shape of its layer; outside the bands and the
+# cleared pin wires, the reference's OBS less its pin shapes; within them, with the exact abstract, exactly
+# its metal, as OBS or as ports.
 
-def check(path, reference_path, exact_path, depth, expected):
+def check(path, reference_path, exact_path, depth, expected, tech_path=None):
     _, macros = read(path)
     _, references = read(reference_path)
     exact = {macro.name: macro for macro in read(exact_path)[1]} if exact_path else {}
@@ -507,16 +546,20 @@ def check(path, reference_path, exact_path, depth, expected):
     if sorted(reference_by_name) != sorted(macro.name for macro in macros):
         fail(f"macros {sorted(macro.name for macro in macros)} against {sorted(reference_by_name)} in the reference")
     changes = Counter()
-    band_layers = set()
     on_pins = Counter()
-    print(f"{'macro':<12} {'layer':<8} {'reference':>10} {'checked':>8} {'dropped':>8} {'band OBS':>9} {'band port':>10}")
+    print(f"{'macro':<12} {'layer':<8} {'reference':>10} {'checked':>8} {'dropped':>8} {'area OBS':>9} {'port added':>11}")
 
     for macro in macros:
         reference = reference_by_name.get(macro.name)
         if reference is None:
             continue
-        layer_bands = bands(reference, depth) if depth is not None else {}
-        band_layers.update(layer_bands)
+        areas, metals = {}, {}
+        if exact_path:
+            drawn = exact.get(macro.name)
+            if drawn is None or drawn.pins != reference.pins:
+                fail(f"{exact_path}: no MACRO {macro.name} with the reference's pins")
+                continue
+            areas, metals, _ = changed_areas(reference, drawn, depth, tech_path)
 
         # Pins
         added = []
@@ -528,102 +571,85 @@ def check(path, reference_path, exact_path, depth, expected):
             now_use, now_shapes = macro.pins[name]
             if now_use != use:
                 fail(f"{macro.name} pin {name}: USE {now_use} against {use}", "pins")
-            missing = Counter(shapes) - Counter(now_shapes)
-            for (layer, rect), count in missing.items():
+            for (layer, rect), count in (Counter(shapes) - Counter(now_shapes)).items():
                 fail(f"{macro.name} pin {name}: {layer} {show(rect)} of the reference missing", "pins")
             extra = list((Counter(now_shapes) - Counter(shapes)).elements())
-            for layer, rect in extra:
-                within, outside = split(rect, layer_bands.get(layer, []))
-                if outside:
-                    fail(f"{macro.name} pin {name}: {layer} {show(rect)} lies outside its layer's band", "pins")
-            joined = [(layer, rect) for layer, rect in shapes]
-            pending = list(extra)
-            while pending:
-                reached = [(layer, rect) for layer, rect in pending
-                           if any(layer == other_layer and touches(rect, other) for other_layer, other in joined)]
-                if not reached:
-                    break
-                joined += reached
-                pending = [shape for shape in pending if shape not in reached]
-            for layer, rect in pending:
-                fail(f"{macro.name} pin {name}: {layer} {show(rect)} is not joined to the pin", "pins")
             added += [(name, layer, rect) for layer, rect in extra]
+            for layer in sorted({layer for layer, _ in extra} - set(areas)):
+                fail(f"{macro.name} pin {name}: port shapes added on {layer}, which has no pin wires", "pins")
+            for layer, metal in metals.items():
+                port = region(rect for port_layer, rect in now_shapes if port_layer == layer)
+                wire = metal.owned.get(name, kdb.Region())
+                if not (port - wire).is_empty():
+                    fail(f"{macro.name} pin {name}: {layer} port {outline(port - wire)} is not the pin's own wire", "pins")
+                if not (wire - port).is_empty():
+                    fail(f"{macro.name} pin {name}: {layer} wire {outline(wire - port)} missing from the port", "pins")
 
         # OBS on pins
-        edge_index = defaultdict(Index)
+        pin_index = defaultdict(Index)
         for name, use, layer, rect in pin_shapes(reference):
-            edge_index[layer].add((name, use, layer, rect), rect)
-        port_index = defaultdict(Index)
+            pin_index[layer].add((name, use, rect), rect)
         for name, layer, rect in added:
-            port_index[layer].add((name, layer, rect), rect)
+            pin_index[layer].add((name, "SIGNAL", rect), rect)
         for layer, rect in obstructions(macro):
             kinds = set()
-            for (name, use, _, pin), _ in edge_index[layer].near(rect):
+            for (name, use, pin), _ in pin_index[layer].near(rect):
                 if touches(rect, pin):
                     kind = "supply" if use in SUPPLY_USES else "signal"
                     kinds.add(kind)
                     fail(f"{macro.name} OBS {layer} {show(rect)} on {kind} pin shape {show(pin)} of {name}", kind)
-            in_band = bool(split(rect, layer_bands.get(layer, []))[0])
-            for (name, _, port), _ in port_index[layer].near(rect):
-                if overlaps(rect, port) or (in_band and touches(rect, port)):
-                    kinds.add("signal")
-                    fail(f"{macro.name} OBS {layer} {show(rect)} on signal pin shape {show(port)} of {name}", "port")
             on_pins.update(kinds)
 
-        # Outside the bands
+        # Outside the changed areas
         pins_by_layer = defaultdict(list)
         for _, _, layer, rect in pin_shapes(reference):
             pins_by_layer[layer].append(rect)
-        wanted = Counter()
+        obs_by_layer, reference_by_layer = defaultdict(list), defaultdict(list)
+        for layer, rect in obstructions(macro):
+            obs_by_layer[layer].append(rect)
         for layer, rect in obstructions(reference):
-            for piece in subtract(rect, pins_by_layer[layer]):
-                wanted.update((layer, part) for part in split(piece, layer_bands.get(layer, []))[1])
-        kept = Counter()
-        for layer, rect in obstructions(macro):
-            kept.update((layer, part) for part in split(rect, layer_bands.get(layer, []))[1])
-        for (layer, rect), count in (kept - wanted).items():
-            fail(f"{macro.name} OBS {layer} {show(rect)}: {count} more outside the bands than the reference keeps", "outside")
-        for (layer, rect), count in (wanted - kept).items():
-            fail(f"{macro.name} OBS {layer} {show(rect)}: {count} of the reference's missing outside the bands", "outside")
+            reference_by_layer[layer].append(rect)
+        for layer in sorted(set(obs_by_layer) | set(reference_by_layer)):
+            area = areas.get(layer, kdb.Region())
+            now = region(obs_by_layer[layer]) - area
+            wanted = region(reference_by_layer[layer]) - region(pins_by_layer[layer]) - area
+            if not (now - wanted).is_empty():
+                fail(f"{macro.name} OBS {layer} {outline(now - wanted)}: more than the reference keeps outside "
+                     f"the changed areas", "outside")
+            if not (wanted - now).is_empty():
+                fail(f"{macro.name} OBS {layer} {outline(wanted - now)}: of the reference's, missing outside "
+                     f"the changed areas", "outside")
 
-        # Within the bands
-        band_obs, band_ports = Counter(), Counter(layer for _, layer, _ in added)
-        for layer, rect in obstructions(macro):
-            band_obs[layer] += len(split(rect, layer_bands.get(layer, []))[0])
-        if exact_path and layer_bands:
-            drawn = exact.get(macro.name)
-            if drawn is None or drawn.pins != reference.pins:
-                fail(f"{exact_path}: no MACRO {macro.name} with the reference's pins")
-            else:
-                wanted = Counter()
-                for layer, rect in obstructions(drawn):
-                    for piece in split(rect, layer_bands.get(layer, []))[0]:
-                        if not any(inside(piece, pin) for pin in pins_by_layer[layer]):
-                            wanted[layer, piece] += 1
-                found = Counter((layer, rect) for _, layer, rect in added)
-                for layer, rect in obstructions(macro):
-                    found.update((layer, piece) for piece in split(rect, layer_bands.get(layer, []))[0])
-                for (layer, rect), count in (found - wanted).items():
-                    fail(f"{macro.name} {layer} {show(rect)}: {count} in the band that the exact abstract lacks", "band")
-                for (layer, rect), count in (wanted - found).items():
-                    fail(f"{macro.name} {layer} {show(rect)}: {count} of the exact abstract's band missing", "band")
-        elif layer_bands:
-            fail(f"{macro.name}: bands given without the exact abstract")
+        # Within the changed areas
+        area_obs = Counter()
+        for layer, area in sorted(areas.items()):
+            obs = region(obs_by_layer[layer]) & area
+            pieces = region(obs_by_layer[layer])
+            pieces.merged_semantics = False
+            area_obs[layer] = pieces.overlapping(area).count()
+            ports = region(rect for _, _, pin_layer, rect in pin_shapes(macro) if pin_layer == layer)
+            drawn = metals[layer].metal & area
+            if not (obs - drawn).is_empty():
+                fail(f"{macro.name} OBS {layer} {outline(obs - drawn)}: in a changed area that the exact abstract "
+                     f"lacks", "area")
+            if not (drawn - obs - ports).is_empty():
+                fail(f"{macro.name} {layer} {outline(drawn - obs - ports)}: exact metal of a changed area covered "
+                     f"by neither OBS nor a port", "area")
 
         before = Counter(layer for layer, _ in obstructions(reference))
         after = Counter(layer for layer, _ in obstructions(macro))
-        for layer in sorted(set(before) | set(after) | set(layer_bands)):
+        ports_added = Counter(layer for _, layer, _ in added)
+        for layer in sorted(set(before) | set(after) | set(areas)):
             change = before[layer] - after[layer]
-            if layer not in layer_bands:
+            if layer not in areas:
                 changes[layer] += change
-            band = (f"{band_obs[layer]:>9} {band_ports[layer]:>10}" if layer in layer_bands
-                    else f"{'-':>9} {'-':>10}")
-            print(f"{macro.name:<12} {layer:<8} {before[layer]:>10} {after[layer]:>8} {change:>8} {band}")
+            area = (f"{area_obs[layer]:>9} {ports_added[layer]:>11}" if layer in areas else f"{'-':>9} {'-':>11}")
+            print(f"{macro.name:<12} {layer:<8} {before[layer]:>10} {after[layer]:>8} {change:>8} {area}")
 
     if expected is not None:
         found = {layer: count for layer, count in changes.items() if count}
         if found != expected:
-            fail(f"dropped {found or 'nothing'} outside the band layers against {expected} expected")
+            fail(f"dropped {found or 'nothing'} outside the pin layers against {expected} expected")
     print(f"OBS shapes on a supply pin: {on_pins['supply']}")
     print(f"OBS shapes on a signal pin: {on_pins['signal']}")
     for kind, messages in failures.items():
@@ -648,14 +674,18 @@ def expected_drops(entries):
     return drops
 
 
-def band_depth(text):
+def distance(text, least=Decimal(0)):
     try:
-        depth = Decimal(text)
+        value = Decimal(text)
     except InvalidOperation:
-        depth = None
-    if depth is None or not depth.is_finite() or depth <= 0:
-        raise argparse.ArgumentTypeError(f"{text!r} is no depth in um")
-    return depth
+        value = None
+    if value is None or not value.is_finite() or value < least:
+        raise argparse.ArgumentTypeError(f"{text!r} is no distance in um")
+    return value
+
+
+def band_depth(text):
+    return distance(text, Decimal("0.001"))
 
 
 def main():
@@ -669,18 +699,21 @@ def main():
     checking.add_argument("--reference", required=True, metavar="LEF")
     checking.add_argument("--dropped", action="append", metavar="LAYER=COUNT",
                           help="the only layers outside the bands whose OBS count may change, and by how much")
+    mending.add_argument("--clearance", type=distance, metavar="UM",
+                         help="clearance around the pin wires in place of the technology LEF's")
     for command in (mending, checking):
         command.add_argument("--exact", metavar="LEF", help="abstract of the same block with every shape as drawn")
         command.add_argument("--band", type=band_depth, metavar="UM", help="depth of the bands at the pin edges")
+        command.add_argument("--tech", metavar="LEF", help="technology LEF with the pin layers' LEF58 rules")
     args = parser.parse_args()
-    if (args.exact is None) != (args.band is None):
-        parser.error("--exact and --band go together")
+    if not (args.exact is None) == (args.band is None) == (args.tech is None):
+        parser.error("--exact, --band and --tech go together")
 
     try:
         if args.command == "mend":
-            mend(args.source, args.destination, args.exact, args.band)
+            mend(args.source, args.destination, args.exact, args.band, args.tech, args.clearance)
         else:
-            sys.exit(check(args.lef, args.reference, args.exact, args.band, expected_drops(args.dropped)))
+            sys.exit(check(args.lef, args.reference, args.exact, args.band, expected_drops(args.dropped), args.tech))
     except LefError as error:
         sys.exit(f"lef_obstructions: {error}")
 
