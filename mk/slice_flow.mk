@@ -13,6 +13,8 @@ SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/ifs_slice/base
 SLICE_VIEWS := $(SLICE)/views
 SLICE_BLOCK_GDS := $(X8_RESULTS)/6_final.gds
 SLICE_BLOCK_FILES := $(SLICE_VIEWS)/ifs.lef $(SLICE_VIEWS)/ifs_func_slow.lib $(SLICE_VIEWS)/ifs_func_fast.lib
+# Sign-off reads the typical model too.
+SLICE_SIGNOFF_VIEWS := $(SLICE_BLOCK_FILES) $(SLICE_VIEWS)/ifs_func_typical.lib
 SLICE_RTL := $(shell grep -v -e '^\s*$$' -e '^\s*\#' slice/rtl/files.f 2>/dev/null)
 SLICE_SDC := constraints/slice_flow.sdc
 SLICE_HOOKS := flow/slice.mk flow/slice_pdn.tcl flow/slice_pdn_block.tcl flow/scan_swap.tcl flow/slice_post_floorplan.tcl flow/slice_scan_stitch.tcl flow/slice_place_repair.tcl flow/place_repair.tcl \
@@ -134,17 +136,17 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/6_final.def
 # SIGN-OFF OF THE TOP
 # The block's own run (x8-201-signoff-run) comes first: the top's levels check reads its report.
 .PHONY: slice-signoff-run
-slice-signoff-run: slice-src $(SLICE_RESULTS)/6_final.gds
+slice-signoff-run: slice-src $(SLICE_RESULTS)/6_final.gds $(SLICE_SIGNOFF_VIEWS)
 	signoff run signoff/ifs_slice.toml --out build/signoff/ifs_slice
 
 # RELEASE 2.0.1 IN CI
 # The top's function checks on its RTL (lock, design, bench, mutants, coverage), and its layout through
 # global placement from the committed package with its logs and an early sign-off run.
 .PHONY: slice-function slice-ci-place
-slice-function: slice-src
+slice-function: slice-src $(SLICE_SIGNOFF_VIEWS)
 	signoff run signoff/ifs_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/slice-function
 
-slice-ci-place: $(SLICE)/flow/gp.def
+slice-ci-place: $(SLICE)/flow/gp.def $(SLICE_SIGNOFF_VIEWS)
 	python3 scripts/check_logs.py $(wildcard $(SLICE_LOGS)/1_*.log $(SLICE_LOGS)/2_*.log $(SLICE_LOGS)/3_[123]_*.log)
 	signoff run signoff/ifs_slice.toml --early $< --out build/signoff/slice-early
 
@@ -152,6 +154,26 @@ slice-ci-place: $(SLICE)/flow/gp.def
 # After release 2.0's targets: the mended views, their package and the block's own run, then the top's
 # layout, its clock, scan, equivalence and flat checks with their failing cases, the bench and stage checks,
 # and the top's sign-off run.
-SLICE_TARGETS = slice-final slice-cts-check slice-clock-check slice-clock-check-fail slice-bench slice-stage-rate \
+SLICE_TARGETS = slice-final slice-cts-check slice-clock-check slice-clock-check-fail slice-grid-fail slice-bench slice-stage-rate \
   slice-stage-rate-fail slice-scan-shift slice-scan-shift-fail slice-equivalence slice-equivalence-fail slice-flat \
   slice-flat-fail slice-signoff-run
+
+# GRID CHECK
+# The grid script fails when a block strap has no top strap of its net over it: seen with the top's M9
+# moved by half a pitch, so that each top strap lies on the block's strap of the other net.
+.PHONY: slice-grid-fail
+slice-grid-fail: $(SLICE_RESULTS)/2_floorplan.odb
+	mkdir -p $(SLICE_CHECKS)/bad
+	printf '%s\n' "read_db $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb" "source $(CURDIR)/flow/slice_pdn.tcl" pdngen \
+	  "source $(CURDIR)/flow/slice_pdn_block.tcl" >$(SLICE_CHECKS)/bad/grid.tcl
+	offset=$$(sed -n 's/^export IFS_M9_OFFSET = //p' $(SLICE_FLOORPLAN)/outline.mk); \
+	! IFS_M9_OFFSET=$$(python3 -c "print(round($$offset + 3.6, 4))") $(PNR_RUN) $(SLICE_CHECKS)/bad/grid.tcl \
+	  >$(SLICE_CHECKS)/bad/grid.log 2>&1
+	grep -m1 'has no top strap over it' $(SLICE_CHECKS)/bad/grid.log
+
+# PICTURE
+# The top's routed GDS with the block's merged in, metal layers M2 to M7, for the README.
+.PHONY: slice-picture
+slice-picture: $(SLICE_RESULTS)/6_final.gds scripts/draw_gds.py
+	$(PYTHON_EXE) scripts/draw_gds.py --gds $< --layers $(ASAP7)/KLayout/asap7.lyp --out doc/img/routed-slice.png \
+	  --width 900
