@@ -49,11 +49,12 @@ $(X8_201_VIEWS)/ifs.lef.mended: $(X8_201_VIEWS)/ifs.lef.abstract $(X8_201_VIEWS)
   scripts/lef_obstructions.py
 	$(LEF_OBSTRUCTIONS) mend $< $@ --exact $(X8_201_VIEWS)/ifs.lef.exact --band $(X8_201_BAND) --tech $(X8_201_TECH)
 
-# The layers without pins, M9 aside, are obstructed over the whole block. The grown obstructions left
-# pockets open to the block's edge (one on M6 at the west edge, 1.3 um deep), and the top's router jogged
-# into one and missed spacing to the abstract there. M8 carries only the block's straps, which the top
-# does not join.
-X8_201_COVERED := M1,M2,M3,M6,M7,M8
+# The layers without pins, M9 aside, and every cut layer are obstructed over the whole block. The grown
+# obstructions left pockets open to the block's edge (one on M6 at the west edge, 1.3 um deep), and the
+# top's router jogged into one and missed spacing to the abstract there. The abstract writer leaves the
+# cuts out, and the top's router put V4 cuts on the pins' wires inside the block, 33 nm from the block's
+# own (sign-off's DRC). M8 carries only the block's straps, which the top does not join.
+X8_201_COVERED := M1,M2,M3,M6,M7,M8,V1,V2,V3,V4,V5,V6,V7,V8
 LEF_COVER := python3 scripts/lef_cover.py
 
 $(X8_201_VIEWS)/ifs.lef: $(X8_201_VIEWS)/ifs.lef.mended scripts/lef_cover.py

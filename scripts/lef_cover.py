@@ -55,17 +55,14 @@ def split(path):
 
 def cover(source, destination, covered):
     lines, start, end, (width, height), layers, order = split(source)
-    missing = [layer for layer in covered if layer not in layers]
-    if missing:
-        fail(f"{source}: no obstruction on {', '.join(missing)} to cover")
     body = []
-    for layer in order:
+    for layer in order + [layer for layer in covered if layer not in layers]:
         body.append(f"    LAYER {layer} ;\n")
         shapes = [("0", "0", width, height)] if layer in covered else layers[layer]
         body += [f"     RECT  {' '.join(shape)} ;\n" for shape in shapes]
     with open(destination, "w", encoding="utf-8") as handle:
         handle.writelines(lines[:start + 1] + body + lines[end:])
-    dropped = sum(len(layers[layer]) for layer in covered)
+    dropped = sum(len(layers.get(layer, [])) for layer in covered)
     print(f"lef_cover: {destination}: {', '.join(covered)} obstructed whole ({dropped} rectangles replaced)")
 
 
@@ -75,15 +72,16 @@ def check(path, reference, covered):
     failures = []
     if lines[:start] != reference_lines[:reference_start] or lines[end:] != reference_lines[reference_end:]:
         failures.append("the LEF differs from its reference outside the obstructions")
-    if order != reference_order:
-        failures.append(f"obstruction layers {order} differ from the reference's {reference_order}")
-    for layer in reference_order:
+    expected_order = reference_order + [layer for layer in covered if layer not in reference_layers]
+    if order != expected_order:
+        failures.append(f"obstruction layers {order} differ from the expected {expected_order}")
+    for layer in expected_order:
         shapes = layers.get(layer, [])
         if layer in covered:
             if [tuple(float(value) for value in shape) for shape in shapes] != \
                     [(0.0, 0.0, float(width), float(height))]:
                 failures.append(f"{layer}: {len(shapes)} obstructions, not the whole block")
-        elif shapes != reference_layers[layer]:
+        elif shapes != reference_layers.get(layer):
             failures.append(f"{layer}: obstructions differ from the reference's")
     for layer in order:
         print(f"{layer:6} {len(reference_layers.get(layer, [])):8} {len(layers[layer]):8}"
