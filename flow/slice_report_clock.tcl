@@ -40,7 +40,9 @@ foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -fi
 }
 
 # BLOCK SINKS
-set port_arrival [get_property [get_pins clk_stage_root/A] arrival_max_rise]
+# Before the tree there is no stage root, and the port's own arrival stands in.
+set root_input [get_pins -quiet clk_stage_root/A]
+set port_arrival [get_property [expr {[llength $root_input] ? $root_input : [get_ports clk]}] arrival_max_rise]
 set pin_arrival [get_property [get_pins u_ifs/clk] arrival_max_rise]
 set pin_slew [get_property [get_pins u_ifs/clk] slew_max_rise]
 set wire [expr {$pin_arrival - $port_arrival}]

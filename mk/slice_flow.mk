@@ -45,8 +45,9 @@ slice-final: $(SLICE_RESULTS)/6_final.gds
 $(SLICE_SYNTH)/ifs.v: TOP := ifs_slice
 $(SLICE_SYNTH)/ifs.v: MACRO_LIBS := $(SLICE_VIEWS)/ifs_func_slow.lib
 $(SLICE_SYNTH)/ifs.v: SYNTH_LEFS := $(SYNTH_LEFS) $(SLICE_VIEWS)/ifs.lef
+# The digest takes the package's copies, since the unpacked views are made in the same run.
 $(SLICE_SYNTH)/ifs.v: $(X8_SRC)/design.json $(SLICE_BLOCK_FILES) $(call digest,slice_synth,slice/rtl/files.f $(SLICE_RTL) $(SLICE_SDC) \
-  tools/synth.tcl tools/tools.mk flow/kit.mk $(SLICE_BLOCK_FILES))
+  tools/synth.tcl tools/tools.mk flow/kit.mk $(addprefix handoff/2.0.1/,$(addsuffix .gz,$(notdir $(SLICE_BLOCK_FILES)))))
 	rm -rf $(SLICE_SYNTH) && mkdir -p $(SLICE_SYNTH)
 	printf '%s\n' $(X8_SRC)/rtl/ifs_reset_sync.sv $(SLICE_RTL) >$(SLICE_SYNTH)/files.f
 	$(call synthesize,$(SLICE_SYNTH)/files.f,$(SLICE_SDC),$(SLICE_SYNTH))
@@ -128,7 +129,7 @@ slice-clock-check-fail: $(SLICE_RESULTS)/3_place.odb $(X8_CHECKS)/clock_final.tx
 	mkdir -p $(SLICE_CHECKS)/bad
 	! IFS_IN=$< IFS_OUT=$(SLICE_CHECKS)/bad/clock.txt IFS_ROUTED=0 IFS_CORNER=slow IFS_LIBS="$(SLICE_SLOW_LIBS)" \
 	  IFS_BLOCK_CLOCK=$(X8_CHECKS)/clock_final.txt $(SLICE_CLOCK_RUN) >$(SLICE_CHECKS)/bad/clock.log 2>&1
-	grep '^FAIL: skew ' $(SLICE_CHECKS)/bad/clock.txt
+	grep '^FAIL: .*skew [0-9.]* ps over 80 ps' $(SLICE_CHECKS)/bad/clock.txt
 
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/6_final.def
 	test -f $@
