@@ -11,9 +11,12 @@ cases of its own (DR-28 to DR-32). The power recovery of release 1.5 had
 a review of its plan, which gave five findings (DR-33 to DR-37), and the
 gated macro clocks bring six cases of their own (DR-38 to DR-43). The
 eight-lane derivative, release 2.0, adds three findings on its plan (DR-44
-to DR-46) and three cases of its own (DR-47 to DR-49). Each has a fix in
-the specification or the interface description, and a testbench run or a
-flow run that shows it.
+to DR-46) and three cases of its own (DR-47 to DR-49). Release 2.0.1, the
+block's first use in a top level, adds five findings on its plan (DR-50 to
+DR-54), four cases of the top (DR-55 to DR-58), and three faults of the
+block's views that the top brought out (DR-59 to DR-61). Each has a fix in
+the specification, the interface description, the views or the flow, and a
+testbench run or a flow run that shows it.
 
 High findings can corrupt, lose or misprice results in ordinary traffic, or
 miss a sign-off limit by far. Medium findings need a rarer event, or a later
@@ -528,3 +531,181 @@ extremes and random. Flow runs are named by what they check.
        each once and in order, BENCH PASS), and make x8-macro-cases
        (backpressure, BENCH PASS and MACRO CLOCKS PASS)
      - passes (sign-off bench, release 2.0)
+   * - DR-50
+     - The plan compared the block's Liberty model with the flat run by
+       the worst slack of each interface group. Most boundary pins then go
+       unchecked, and a model that is optimistic at one pin passes as long
+       as another pin of its group is worse.
+     - high
+     - Every pin is compared in every mode and corner: setup and hold at
+       each input and clock to output at each output, with the Liberty at
+       most 5 ps above and 25 ps below the flat run. The comparison has
+       three failing cases: a setup arc cut by 20 ps at SS, a hold arc cut
+       by 20 ps at FF, and the block's SPEF left out.
+     - make slice-flat (381 pins in ``func``, 151 in ``shift``), make
+       slice-flat-fail (12.6 and 21.0 ps above flat at the cut arcs, and
+       without the block's SPEF the flat run stops on 76194 loaded drivers
+       without parasitics and the comparison gives 603 failures), make
+       slice-flat-2.0 (release 2.0's models, 34 pins failed)
+     - passes (release 2.0.1, run r1), with 9 pins left open as DR-61
+   * - DR-51
+     - Release 2.0's LEF repeats the block's 66 M9 supply straps as M9
+       obstructions. A top strap that joins them is a short at sign-off,
+       and a top that keeps off them feeds the block from its edges alone,
+       so the drop along the block's straps is counted at neither level.
+     - high
+     - Release 2.0.1's LEF leaves the supply pins out of its obstructions.
+       The top's M9 has the block's width and pitch, lies on the block's
+       straps of the same net, and is carried over the block into the top's
+       supply pins.
+     - make x8-201-lef-check, make x8-201-lef-check-fail (release 2.0's
+       LEF: 66 supply and 55 signal pin overlaps), sign-off's ir check of
+       the top (0.26% on VDD and 0.29% on VSS, against 7.9% and 10.6% with
+       the block fed from the channels alone)
+     - passes (release 2.0.1, run r1)
+   * - DR-52
+     - The top was to be judged on the two-filter throughput figure, which
+       the block bounds. A stage whose ready falls for a cycle after every
+       beat loses half its beats and still passes it.
+     - high
+     - The top is held to the single-filter goal as well, and its
+       single-filter tests time their stream-bound intervals and count them
+       as the block's bench does. A check of its own runs every stage width
+       at full rate and under random stalls, and a copy of the stage with
+       that bubble must fail it.
+     - make slice-bench (``cycles_per_pair_single`` 568.00, intervals 24 of
+       16 sizes, 10 of 3 and 9 of 7), make slice-stage-rate (256 beats in
+       257 cycles, 2,000 beats in order under stalls), make
+       slice-stage-rate-fail (256 beats in 512 cycles). Inside the top the
+       bubble stage passes the two-filter workload and fails the
+       single-filter group (block period 1876.0 cycles).
+     - passes (release 2.0.1)
+   * - DR-53
+     - Mending a view in release 2.0's flow rewrites release 2.0's views,
+       so they no longer match its package, its manifest or the
+       configuration it was signed off with.
+     - medium
+     - Release 2.0.1 has a view target, package, manifest and sign-off
+       configuration of its own on the same GDS. Release 2.0's are rebuilt
+       unchanged, and the abstract written with release 2.0's settings is
+       compared byte for byte with its LEF.
+     - make package-check-2.0.1 (18 files, 0 differ) and
+       package-check-fail-2.0.1, make x8-201-lef-check, the block's sign-off
+       run signoff-201-1 (29 checks passed)
+     - passes (release 2.0.1)
+   * - DR-54
+     - The flat insertion limit of 350 ps leaves about 36 ps above the
+       block's own 313.8 ps for the path from the top's port to the block's
+       clock pin. A tree buffer or two on that path spends it, and nothing
+       before the flat run would show it.
+     - medium
+     - The block's clock pins are fed by wire from the top's ports, and the
+       stages are delayed on a branch of their own. Before routing, the
+       tree check times the top's sinks after the tree against the block's
+       sinks at their routed figures plus the top's wire.
+     - make slice-cts-check (324.5 and 49.6 ps at SS after the tree), make
+       slice-clock-check (319.0 and 49.6 ps routed at SS, 195.5 and 42.8 ps
+       at FF), make slice-flat (327.6 and 57.1 ps at SS)
+     - passes (release 2.0.1, run r1)
+   * - DR-55
+     - A neighbour's stage clocked ahead of the block's registers launches
+       into the block's inputs early. At FF, where cells speed up more than
+       the block's wire-heavy tree, the inputs miss hold.
+     - high
+     - Each stage region has a root and tree of its own, delayed by
+       buffers ahead of its root to the block's register arrival (290 ps
+       at SS on estimated wires), and a BUFx16f drives every block input.
+     - make slice-cts-check and slice-clock-check at FF, make slice-flat
+       (hold in ``func`` +14.1 ps at FF, at a ring input port, with the stages
+       3 to 19 ps ahead of the block's earliest register)
+     - passes (release 2.0.1, run r1)
+   * - DR-56
+     - A tree builder left to balance the top's clock takes the block's
+       clock pin for a sink at no insertion and clocks the stages near the
+       port, far ahead of the block's registers: skew over the limit and
+       hold misses at the block's inputs.
+     - high
+     - The block's pin is taken off the tree builder's nets before the tree
+       and fed by wire, and each stage region is built on a net of its own
+       and then delayed to the block's register arrival.
+     - make slice-clock-check-fail (the placed top, stages at the port,
+       fails on skew), make slice-clock-check, make slice-flat (skew
+       57.1 ps at SS, limit 80 ps)
+     - passes (release 2.0.1, run r1)
+   * - DR-57
+     - The top's M9 off the block's pitch or offset crosses the block's
+       straps of the other net or misses them. A strap carried over the
+       block then shorts VDD to VSS, or the block is fed from its edges.
+     - high
+     - The top's M9 keeps the block's 1.2 um width and 7.2 um pitch, and
+       its offset is the centre of the block's first VSS strap from the
+       core's west edge, modulo the pitch (3.152 um). The grid script fails
+       when any of the block's M9 strap shapes has no top strap of its net
+       over it.
+     - make slice-grid-fail (M9 moved by 3.6 um: "has no top strap over
+       it"), sign-off's grid and ir checks of the top
+     - passes (release 2.0.1)
+   * - DR-58
+     - Back-pressure crosses two registered readies on each interface, the
+       stage's and the block's. A ready that falls a cycle late leaves a
+       beat in flight, which a stage of one entry would drop or take twice.
+     - high
+     - Every stage is a full register slice of two entries. While its
+       output is stalled it takes the beat in flight into its skid entry
+       and then drops its ready (specification, Top level).
+     - make slice-bench (the backpressure run through ``ifs_slice``, every
+       result once and in order), make slice-stage-rate (2,000 beats in
+       order under random stalls at each width)
+     - passes (release 2.0.1)
+   * - DR-59
+     - Release 2.0's abstract writer grows and merges shapes, so its
+       obstructions on M4 and M5 covered or touched the block's signal
+       pins: one rectangle exactly a pin, merged strips over whole rows of
+       pins (M4 238.434 24.192 238.518 42.84 over the result pins), and the
+       block's own wire leaving each pin. The top's wires on those pins gave
+       32 end-of-line markers against ``u_ifs`` at sign-off (8 on M4, 24 on
+       M5).
+     - high
+     - Release 2.0.1's LEF puts each pin's whole wire on its layer into
+       its port, keeps the block's exact shapes around it to the layer's
+       largest end-of-line keep-out or spacing (0.072 um), and obstructs the
+       layers without pins, M9 aside, over the whole block, since the top's
+       router also jogged into a pocket of the grown M6 obstructions at the
+       block's west edge.
+     - make x8-201-lef-check (no obstruction on or touching a pin, each
+       port the pin's own wire, layers covered whole), make
+       x8-201-lef-check-fail (release 2.0's LEF, one with the pins cut out
+       alone, one mended without clearance, and the LEF before its layers
+       are covered), sign-off's routing check of the top (signoff-slice-1
+       with release 2.0's abstract: 32 markers; signoff-slice-2: none)
+     - passes (release 2.0.1)
+   * - DR-60
+     - The models had no hold check at ``rst_n`` and ``ring_rst_n``,
+       because the block's own constraints treat its resets as
+       asynchronous. The top drives them from its synchronizers, so they
+       are clocked paths, and a hold miss there would pass the models.
+     - medium
+     - Release 2.0.1's view constraints time ``rst_n`` as an input of
+       ``clk`` (500 ps) and ``ring_rst_n`` as one of ``ring_clk``
+       (4,000 ps), counted from the mean arrival with a minimum of 0, so
+       every model has setup and hold at both.
+     - make x8-201-model-arcs (release 2.0's models have setup only), make
+       x8-201-views-check, make slice-flat (flat hold at ``rst_n`` 98.1,
+       59.2 and 32.9 ps at SS, TT and FF, where release 2.0's models
+       missed 12 reset hold checks)
+     - passes (release 2.0.1)
+   * - DR-61
+     - At 5 ``desc_data`` inputs the model's hold in ``func`` at SS reads
+       5.1 to 6.9 ps better than the flat run, over the 5 ps bound. These
+       inputs run about 100 um of wire inside the block before their first
+       cell (about 2 kohm and 23 fF, which the model lumps into the pin's
+       capacitance). The flat hold there is 302 to 348 ps.
+     - medium
+     - A BUFx16f at each of these pins brings the difference from 10.3 to
+       6.6 ps (BUFx6f 9.4, BUFx24 7.5). The rest needs a buffer at each
+       input pin inside the block, a change of the block's layout for
+       release 2.1.
+     - make slice-flat (5 failures, all ``func`` SS hold at
+       ``desc_data``, with TT within 4.5 ps, FF within 3.3 ps and ``shift``
+       within 1.2 ps)
+     - open (release 2.0.1)

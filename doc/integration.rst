@@ -129,6 +129,300 @@ arrive at 275.9 to 313.8 ps at SS and 167.0 to 190.2 ps at FF on the
 flow's extraction (``make x8-macro-timing``), hold at their inputs is at
 least +15.5 ps at FF, and their clock transition is 64 to 67 ps at SS.
 
+Release 2.0.1 and the top level
+-------------------------------
+
+Release 2.0.1 is release 2.0's block with the same RTL, layout and GDS,
+handed over with a mended LEF abstract and mended timing models. The
+package is in ``handoff/2.0.1`` with its manifest, and ``make
+package-check-2.0.1`` holds its 18 files to it (0 differ). Release 2.0's
+views and package in ``handoff/2.0`` are unchanged, but a top should take
+release 2.0.1's. The block's own sign-off run of release 2.0.1,
+``signoff-201-1``, passes all 29 checks with release 2.0's slack (+35.2 ps
+of setup at SS, +13.8 ps of hold at FF).
+
+=========================  ==============================  ===================================
+view                       release 2.0                     release 2.0.1
+=========================  ==============================  ===================================
+LEF abstract               the 66 M9 supply straps         supply pins kept out of the
+                           repeated as obstructions, and   obstructions, and near each pin the
+                           obstructions on M4 and M5 that  block's exact shapes with the pin
+                           cover or touch signal pins      cut out and the block's own wire at
+                           (1,206,111 bytes)               the pin in its port (about 1.21 MB)
+Liberty models, view SDCs  ``rst_n`` and ``ring_rst_n``    both timed as inputs of their
+                           asynchronous, setup only        clock, with setup and hold
+GDS, netlist, SPEF         release 2.0's                   release 2.0's
+=========================  ==============================  ===================================
+
+``rst_n`` is now an input of ``clk`` with a 500 ps budget and ``ring_rst_n``
+one of ``ring_clk`` with 4,000 ps, counted from the mean clock arrival as
+the other inputs are, with a minimum of 0 ps. The block still synchronizes
+both resets inside, and the Resets section below holds as it stands.
+
+The first top to use the block is ``ifs_slice`` (specification, Top level).
+It puts a full register stage on each of the block's five interfaces and
+synchronizes both resets for them. We laid it out around the block as a
+macro of its abstract, Liberty model and GDS, signed it off beside the
+block, and timed it flat through both levels' netlists and parasitics
+(record Release 2.0.1). The rest of this section gives what that top
+needed, which any top around the block will need as well. Figures are from
+run r1 and its flat timing (``make slice-flat``) or from the top's sign-off
+run ``signoff-slice-2``, as named.
+
+=====================================  ========================================
+item (signoff-slice-2)                 value
+=====================================  ========================================
+die                                    264.654 x 174.690 um, 46,232.4 um2, core
+                                       1.08 um in from the die
+block ``u_ifs``                        at (15.552, 11.520) um, R0
+channels around the block              west 14.47, east 9.50, south 10.44,
+                                       north 2.25 um
+placed cells                           4,627: 725 flops, 1,956 repair and
+                                       boundary buffers (mostly hold at the
+                                       ports), 69 clock buffers, 1,867 logic
+                                       cells and inverters
+cell area, utilisation                 654.6 um2, 85.8% of the core with the
+                                       block
+wire                                   75,922 um
+power on the workload, TT              64.21 mW: the block 62.94 mW (its own
+                                       run), the top's cells 1.28 mW (clock
+                                       0.42 mW)
+=====================================  ========================================
+
+The top's sign-off reads the block's own run for its levels check. DRC on
+the merged GDS gave 0 violations and LVS passed in ``signoff-slice-2``.
+
+Pin access and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The block's origin is a multiple of 0.576 um across and 0.192 um up,
+  where the tracks of every routing layer repeat, so each block pin lies on
+  a track of the top.
+- Rows stop 1.2 um from the block and no cell is placed in that halo, so
+  the router can reach every pin.
+- Each port of the top faces the block pin of its name, so each stage sits
+  on a straight run (table below). Each stage's flops are held to a region
+  beside its pins. Without the regions the placer packed all five stages
+  into the west channel, 250 um from the result pins (setup -0.79 ns at
+  placement, trial t2).
+- The top must use release 2.0.1's abstract. Release 2.0's obstructions
+  covered or touched the signal pins on M4 and M5, and sign-off's routing
+  check of the top gave 32 end-of-line markers against ``u_ifs`` (8 on M4,
+  24 on M5).
+- A BUFx16f drives every block input except the clocks, at its pin (265
+  buffers, ``dont_touch``). Some inputs run about 100 um of wire inside the
+  block before their first cell, which the model lumps at the pin, and
+  behind weaker drivers the model's hold read up to 10.3 ps better than the
+  flat run (see Boundary timing).
+
+=================================  ==========  ===========================  =====
+ports                              edge        along edge (um)              layer
+=================================  ==========  ===========================  =====
+``desc_*``, ``s_axis_*``           west        y = 35.3 to 81.0             M4
+``res_*``                          east        y = 30.2 to 54.3             M4
+``ring_*``                         south       x = 228.6 to 246.3           M5
+``clk``                            south       x = 2.988, 33 um from the    M5
+                                               block's pin at (24.588,
+                                               11.520)
+=================================  ==========  ===========================  =====
+
+===================  ======================================  ===============================
+region               stages                                  box (um)
+===================  ======================================  ===============================
+west                 ``u_desc_stage``, ``u_stream_stage``    1.08 to 14.35 by 29.3 to 87.0
+east                 ``u_res_stage``                         255.27 to 263.57 by 24.2 to 60.3
+ring                 ``u_ring_in_stage``,                    214.8 to 262.3 by 1.1 to 10.3
+                     ``u_ring_out_stage``
+core reset           ``u_core_reset_sync``                   139.5 to 163.5 by 1.1 to 10.3
+===================  ======================================  ===============================
+
+Clock tree of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The block's ``clk`` and ``ring_clk`` pins are fed by wire from the top's
+ports and kept off the tree builder's nets. The block's own clock figures
+count the port driver that its limits name (BUFx4). At the top the same
+driver stands at the top's port and drives the top's wire and the block's
+pin, so it is counted once, and the block's sinks arrive at their own
+routed figures plus the top's wire (5.2 ps routed, 10.7 ps on the tree's
+estimate).
+
+The top's registers sit on a branch of their own. A root buffer stands
+beside each port, a trunk of SLVT BUFx12f buffers runs along the south
+channel in 60 um steps, and each stage region has a root and a tree of its
+own. After the tree, buffers ahead of each region's root bring it to the
+block's register arrival, 290 ps at SS on estimated wires (4 in the west
+region, 5 at the core reset synchronizer, 1 in the east). A tree builder
+left to balance the top would take the block's pin for a sink at no
+insertion and clock the stages near the port, far ahead of the block's
+registers. One tree over all stages spread them from 257 to 344 ps, with
+the east stage last (trial t4).
+
+Arrival of ``clk`` from the top's port, flat, with the late derate (run
+r1):
+
+==========================  =====================  ==================
+sinks                       SS                     FF
+==========================  =====================  ==================
+block registers             278.0 to 312.6 ps      172.4 to 198.8 ps
+                            (mean 291.1 ps)
+block macro clock pins      289.7 to 327.6 ps      175.4 to 198.6 ps
+``u_desc_stage``            293.7 to 296.7 ps      159.6 to 162.1 ps
+``u_stream_stage``          291.1 to 296.5 ps      158.4 to 162.1 ps
+``u_res_stage``             286.3 to 287.8 ps      168.6 to 169.8 ps
+``u_core_reset_sync``       270.4 ps               151.9 ps
+insertion / skew            327.6 / 57.1 ps        198.8 / 46.9 ps
+==========================  =====================  ==================
+
+The limits are 350 ps of insertion and 80 ps of skew at SS. ``ring_clk``
+has no limit. Its stages need no delay, and they arrive at 156.1 to 160.0
+ps at SS (85.0 to 88.1 ps at FF) against the block's ring registers at 73.2
+to 75.1 ps (41.9 to 43.5 ps).
+
+Before routing, ``make slice-cts-check`` times the top's sinks after the
+tree against the block's sinks from its routed clock report at the same
+corner, moved by the top's wire. ``make slice-clock-check`` does the same
+on extracted wires and reads 319.0 / 49.6 ps at SS and 195.5 / 42.8 ps at
+FF (run r1; 324.5 and 200.6 ps right after the tree). It reads 8.6 ps under
+the flat run at SS, because it leaves out the larger load that the port
+driver sees at the top.
+
+At FF
+~~~~~
+
+The stages' clock delay is mostly in cells, while the block's tree is heavy
+with wire. Cells speed up more than wire from SS to FF, so stages that lie
+inside the block's span at SS run ahead of the block's earliest register
+at FF: the result stage by 3 to 4 ps, the stream and descriptor stages by 10
+to 14 ps and the core reset synchronizer by 21 ps (table above). Hold at the block's inputs at FF then rests
+on the stages' clock-to-output and the boundary buffers, and the flat run
+gives +14.1 ps of hold in mode ``func`` at FF, worst at a ring input port. A
+tree balanced at SS alone must therefore be checked for hold at FF with the
+block's FF arrivals, which both tree checks take.
+
+Supply grid
+~~~~~~~~~~~
+
+The top's grid is the block's: rails on M1 and M2, straps on M5 and M6, M8
+across and M9 upright, M9 1.2 um wide at a pitch of 7.2 um for each net
+with VSS and VDD 3.6 um apart. The top's M9 must lie on the block's M9
+straps of the same net. Its offset is therefore the distance from the
+core's west edge to the centre of the block's first VSS strap, modulo the
+pitch. That strap starts at x = 18.032 um, so the offset is (18.032 + 0.6 -
+1.08) mod 7.2 = 3.152 um. Moved by 3.6 um, every top strap lies on a block
+strap of the other net (``make slice-grid-fail``).
+
+The grid generator stops M9 at the block's halo, since the block's M9
+supply pins lie where the straps would run. ``flow/slice_pdn_block.tcl``
+carries each strap across the block over the block's 33 VDD and 33 VSS
+strap shapes, adds the carried pieces to the top's supply pins, and fails
+if a block strap has no top strap over it. M5, M6 and M8 stop at the
+block, whose abstract obstructs them, so M8 runs only outside the block.
+
+Static drop on the workload at TT (limit 1% in the top's grid and 1% inside
+the block):
+
+=========================================  ======  ======
+case                                       VDD     VSS
+=========================================  ======  ======
+fed from the channels (signoff-slice-1)    7.9%    10.6%
+carried straps as pins (signoff-slice-2)   0.26%   0.29%
+the block's own run (signoff-x8-3)         0.40%   0.40%
+=========================================  ======  ======
+
+Fed from the channels alone, the block's worst drop lies at its centre.
+
+Resets and scan
+~~~~~~~~~~~~~~~
+
+- ``rst_n`` enters the top's ``u_core_reset_sync`` and ``ring_rst_n`` its
+  ``u_ring_reset_sync``. Each synchronized reset resets its domain's stages
+  and, inverted, drives the block's reset pin of that domain. The block
+  synchronizes it again, so it leaves reset four edges after the stages.
+  The top's edges are given in the specification (Top level).
+- The block's reset pins are driven from flops of the top and so are
+  clocked paths. Release 2.0.1's models time them, and the flat hold at
+  ``rst_n`` is 98.1, 59.2 and 32.9 ps at SS, TT and FF (run r1).
+- Each reset port of the top must be held low for at least four edges of
+  its clock. A shorter pulse releases a stage before the block has been
+  reset, and a beat is lost or leaks through.
+- ``scan_in[15:0]`` and ``scan_out[15:0]`` connect straight to the block's
+  16 chains. Chain 16 holds the top's 525 ``clk`` flops and chain 17 its
+  200 ``ring_clk`` flops, on scan bits 16 and 17. ``make slice-scan-shift``
+  shifts all 18 chains at the top's ports on the top's and the block's
+  final netlists, with every memory unchanged.
+
+Boundary timing
+~~~~~~~~~~~~~~~
+
+Sign-off times the top with the block as its Liberty model. The flat run
+(``make slice-flat``, run r1) times both levels' final netlists and SPEFs
+with the top's constraints in each mode and corner. Worst slack in ps:
+
+===========  ==========  ==========  ==========  ==========
+mode         setup flat  setup       hold flat   hold
+                         Liberty                 Liberty
+===========  ==========  ==========  ==========  ==========
+func SS      +28.8       +96.5       +22.9       +34.3
+func TT      +186.9      +196.5      +18.2       +21.0
+func FF      +231.1      +250.8      +14.1       +14.2
+shift SS     +433.4      +883.9      +24.8       +33.1
+shift TT     +600.5      +918.8      +18.2       +20.9
+shift FF     +694.2      +937.1      +13.9       +14.3
+===========  ==========  ==========  ==========  ==========
+
+The Liberty columns are from ``signoff-slice-2``. The flat run's worst setup is inside
+the block (``u_hfilt``), which the model does not show. Its worst hold is
+the block's memory write data at SS and a ring input port of the top at
+FF. Sign-off
+takes one Liberty model a corner for a hardened block, not one a mode, so
+in mode ``shift`` it times the block through its functional model with no
+scan arcs. The flat run times the block's chains at the top in shift.
+
+``make slice-flat`` also compares the model with the flat run pin by pin:
+setup and hold at each input and clock to output at each output, the
+Liberty at most 5 ps above and 25 ps below the flat run. That covers 381
+pins in mode ``func`` (279 on ``clk``, 102 on ``ring_clk``) and 151 in
+``shift``.
+
+=============================  ========  ===============================================
+models                         failures  where
+=============================  ========  ===============================================
+release 2.0                    34        12 reset hold checks missing (``rst_n``,
+                                         ``ring_rst_n``, both modes, three corners), 22
+                                         ``desc_data`` hold checks up to 10.3 ps
+                                         optimistic at SS and TT
+release 2.0.1                  5         ``func`` hold at SS on ``desc_data`` bits, the
+                                         Liberty 5.1 to 6.9 ps above flat (BUFx16f at
+                                         the block's inputs)
+=============================  ========  ===============================================
+
+With release 2.0.1's models the largest differences elsewhere are +4.4 ps
+at TT and +2.8 ps at FF in ``func``, and within 1.2 ps in ``shift``. In
+``shift`` 246 functional pins have no check in the model, since the block's
+shift constraints hold them constant. They are timed flat (worst hold 85.4
+ps) and listed, not failed.
+
+The 5 ``desc_data`` pins are open (DR-61). These inputs run about 100 um of
+wire inside the block before their first cell (``desc_data[8]`` reaches
+``rebuffer531`` at x = 98 um), about 2 kohm and 23 fF that the model lumps
+into the pin's capacitance. The driver at the pin changes the difference
+only a little:
+
+=====================  ============================
+driver at the pin      model above flat, hold at SS
+=====================  ============================
+the stages' own        10.3 ps
+BUFx6f                 9.4 ps
+BUFx16f (kept)         6.6 ps
+BUFx24                 7.5 ps
+=====================  ============================
+
+The flat hold at these pins is 302 to 348 ps in this top. A top with
+little hold margin at ``desc_data`` should time the block flat there until
+a buffer stands at each input pin inside the block, a layout change planned
+for release 2.1.
+
 Release 1.5
 -----------
 
@@ -319,8 +613,10 @@ macros              eight fakeram_256x128 in a row along the north edge, the
 routing             signals on M1 to M7; M8 and M9 carry VDD and VSS only
 ==================  ===========================================================
 
-The top may route over the block on M8 and M9 away from the block's own
-straps, and on nothing below.
+The block's abstract obstructs M8 and every layer below it over the block,
+apart from its pins. M9 is the only layer a top may run over it, and only
+as supply straps laid on the block's own M9 straps of the same net (see
+Release 2.0.1 and the top level).
 
 Views
 -----

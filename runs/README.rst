@@ -36,6 +36,17 @@ x8 r1 (2.0, first spin)       13aaf61  sign-off   +67.7     0         +13.8     
 x8 r2, signoff-x8-2           13aaf61  sign-off   +35.2     0         +13.8     6, free    0      66,844   10,008
 x8 r2, signoff-x8-3           13aaf61  sign-off   +35.2     0         +13.8     6, free    0      66,844   10,008
 release-2.0                   0cefb67  sign-off   +35.2     0         +13.8     6, free    0      66,844   10,008
+2.0.1 block, signoff-201-1    d7aafe4  sign-off   +35.2     0         +13.8     not run    0      66,844   10,008
+2.0.1 block, signoff-201-2    549aa9b  sign-off   +35.2     0         +13.8     not run    0      66,844   10,008
+slice t1 (grid as generated)  e61f24e  floorplan  -         -         -         not run    -      -        -
+slice t2 (M9 over the block)  e61f24e  placement  -790      -         -         not run    -      -        -
+slice t3 (stage regions)      e61f24e  placement  +106      0         -         not run    -      -        -
+slice t4 (one stage tree)     e61f24e  tree       -         -         -         not run    -      -        -
+slice t5 (BUFx4f trunk)       e61f24e  tree       -         -         -         not run    -      -        -
+slice t6 (BUFx12f trunk)      e61f24e  routed     -         -         -         not read   -      -        -
+slice t7 (target 290 ps)      e61f24e  sign-off   -6.8      -         -         not read   -      -        -
+signoff-slice-1 (last trial)  22c96be  sign-off   +68.1     0         +14.1     not read   0      4,957    660
+slice r1, signoff-slice-2     549aa9b  sign-off   +96.5     0         +14.2     not read   0      4,627    655
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
 From route-1 on, WNS and hold are sign-off's (extracted, propagated
@@ -65,7 +76,17 @@ placement, and r2's area from the own check), and ``x8-1.rst`` (release
 2.0, the eight-lane derivative in its own outline: its plan, the tree
 measured on release 1.5's placement, and runs r1 and r2; r1 ran on the
 working tree before the threshold recovery, which the commit holds and r2
-runs). In
+runs), and ``slice-1.rst`` (release 2.0.1, the block in the top
+``ifs_slice``: its plan, trials t1 to t7 and run r1). The top's trials ran
+on the working tree while its flow was written, which commit ``e61f24e``
+holds with the plan. Each trial's row gives only the figure it was judged
+on: t1 stopped at the grid, t2 and t3 are at placement, t4 to t6 were
+judged on the tree's arrivals alone and t7 at sign-off. ``signoff-slice-1`` ran on the working tree after ``22c96be``
+and failed the size, routing, ir and record checks, which r1 mends. The top's
+rows count its own cells and area, the block left out. ``signoff-201-1`` and ``signoff-201-2``
+are the block's own sign-off runs of release 2.0.1, before and after the
+abstract's last mend. It reads release 2.0's
+layout, since no layout step ran again, so its row has no overflow. In
 route-3, overflow counts the edges over the derated capacity, each with free
 tracks; the ECO runs route their touched nets incrementally and report no
 overflow figure.

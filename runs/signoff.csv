@@ -83,6 +83,24 @@ ifs_lp,setup_slack_ns,0.021954
 ifs_lp,synth_cells,39038
 ifs_lp,timed_endpoints,27071
 ifs_lp,wire_length_um,331142
+ifs_slice,bench_cycles_per_pair,573.6
+ifs_slice,bench_cycles_per_pair_single,568
+ifs_slice,bench_lanes,8
+ifs_slice,cell_area_um2,654.598
+ifs_slice,core_area_um2,45288.1
+ifs_slice,die_area_um2,46232.4
+ifs_slice,excepted_endpoints,143
+ifs_slice,exceptions,12
+ifs_slice,hold_slack_ns,0.014247
+ifs_slice,max_delays_ns,11
+ifs_slice,pair_cycles_at_4_lanes,1147.2
+ifs_slice,pair_cycles_single_filter,1136
+ifs_slice,period_ns,1
+ifs_slice,power_mw,64.2123
+ifs_slice,setup_slack_ns,0.096473
+ifs_slice,synth_cells,2644
+ifs_slice,timed_endpoints,3664
+ifs_slice,wire_length_um,75922.2
 ifs_spares,bench_cycles_per_pair,1141.6
 ifs_spares,bench_lanes,4
 ifs_spares,cell_area_um2,6703.52

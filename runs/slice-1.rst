@@ -20,22 +20,22 @@ Plan
 
 The plan was written from the top's first synthesis, release 2.0's views and
 figures, and trial floorplans, placements and trees of the top (trials t1 to
-t5 below), before run r1.
+t7 below), before run r1.
 
 **Top.** The stages are full register slices of two entries (valid, data and
 ready registered). The first synthesis (``make slice-synth``) gives 725 flops
 and 376.1 um2 of cells besides the block.
 
-==================  ==========  =====  =====
-stage               clock       width  flops
-==================  ==========  =====  =====
-u_desc_stage        clk         64     131
-u_stream_stage      clk         129    261
-u_res_stage         clk         64     131
-u_ring_in_stage     ring_clk    48     99
-u_ring_out_stage    ring_clk    48     99
-reset synchronizers both        1      2 + 2
-==================  ==========  =====  =====
+====================  ==========  =====  =====
+stage                 clock       width  flops
+====================  ==========  =====  =====
+u_desc_stage          clk         64     131
+u_stream_stage        clk         129    261
+u_res_stage           clk         64     131
+u_ring_in_stage       ring_clk    48     99
+u_ring_out_stage      ring_clk    48     99
+reset synchronizers   both        1      2 + 2
+====================  ==========  =====  =====
 
 **Outline and placement.** ``flow/slice_floorplan.py`` reads the block's
 abstract and places the block at (15.552, 11.520) um in its own orientation.
@@ -83,8 +83,8 @@ report (registers 264.2 to 298.8 ps, macros up to 313.8 ps). A stage earlier
 than the block's earliest register widens the skew and, at FF, misses hold at
 the block's inputs, whose hold arcs reach 117.0 ps (the port budgets' minimum
 is 0 ps); a stage later than the latest widens the skew too. The branch is
-therefore aimed at 290 ps on the tree's estimated wires, which landed 10 ps
-lower once routed in trial t5, inside the block's span.
+therefore aimed at 290 ps on the tree's estimated wires, which landed about
+10 ps lower once routed (trial t6), inside the block's span.
 
 ``flow/slice_cts_pre.tcl`` takes the block's pin off the tree builder's nets,
 puts a root buffer beside each port, runs a trunk of SLVT BUFx12f buffers 60 um
@@ -132,12 +132,174 @@ a percent is expected, within its 1%.
 Trials
 ------
 
-=====  =====================================  ===================================================
-trial  change                                 result
-=====  =====================================  ===================================================
-t1     first floorplan, grid as generated     M9 cut at the block: block pins cut off (PSM-9098)
-t2     M9 carried over the block              stages packed west, setup -0.79 ns at placement
-t3     stage regions                          setup met at placement (+106 ps, ideal clocks)
-t4     one stage tree, target 270 ps          stages 257 to 344 ps, east stage last
-t5     region trees and trunk, target 270 ps  stages 266 to 283 ps routed; flat estimate 318 ps
-=====  =====================================  ===================================================
+=====  =======================================  ==================================================
+trial  change                                   result
+=====  =======================================  ==================================================
+t1     first floorplan, grid as generated       M9 cut at the block's halo: the block's supply
+                                                pins cut off from the grid (PSM-9098)
+t2     M9 carried over the block                stages packed into the west channel, setup
+                                                -0.79 ns at placement
+t3     stage regions                            setup met at placement (+106 ps, ideal clocks)
+t4     one tree for the stages, target 270 ps   stages at 257 to 344 ps, the result stage last
+t5     a tree for each region, BUFx4f trunk     result stage at 371 ps
+t6     SLVT BUFx12f trunk, target 270 ps        stages at 252 to 271 ps routed, below the block's
+                                                span
+t7     target 290 ps                            tree check 318.1 / 49.6 ps routed; sign-off: setup
+                                                -6.8 ps at ``res_ready``, four trunk nets without
+                                                parasitics, eight exceptions matching no path
+=====  =======================================  ==================================================
+
+Runs
+----
+
+**r1** is the plan's layout with what the trials and sign-off's first runs
+on the top asked for:
+
+- Repairs keep 30 ps of setup (``SETUP_SLACK_MARGIN``): trial t7 met setup
+  by 72 ps after the tree and missed by 6.8 ps at sign-off on the result
+  stage's ``res_ready`` select, which fans out to its 128 data muxes. Setup
+  at SS is +68.1 ps through the Liberty in the first full sign-off run
+  (``signoff-slice-1``) and +96.5 ps in r1's (``signoff-slice-2``).
+- The trunk's nets are named apart from its buffers: sign-off's extraction
+  read four nets that shared a buffer's name as unrouted.
+- The crossing exceptions between ``clk`` and ``ring_clk``, and the
+  memories' derate, apply only where the block's netlist is linked, since
+  only the block's handshake crosses and only the block holds memories; with
+  the Liberty model they matched nothing.
+- The M9 straps carried over the block join the top's supply pins. Fed from
+  the channels alone, the block's 90 mA a rail ran 80 um along thin M9 and
+  sign-off read 7.9% (VDD) and 10.6% (VSS) at the block's centre; fed along
+  every strap as in the block's own run, the top reads 0.19% and 0.27%
+  (0.26% and 0.29% in r1's final layout).
+- A BUFx16f drives every block input but the clocks, at its pin (265
+  buffers). Some inputs run about 100 um inside the block before their first
+  cell (``desc_data[8]`` reaches its first buffer at x = 98 um), and behind
+  the stages' own drivers the model's hold at those pins read up to 10.3 ps
+  better than the flat run at SS. Behind BUFx6f it was 9.4 ps, behind
+  BUFx16f 6.6 ps and behind BUFx24 7.5 ps, so the difference is the model's
+  lumped wire and not the driver, and BUFx16f stays.
+- The views of release 2.0.1 were mended twice more (below), and the top was
+  laid out again from each package.
+
+The flow takes under a minute from synthesis to GDS, so each change was
+judged on the routed top and its sign-off checks.
+
+Views
+-----
+
+Three faults of release 2.0's views showed at the top, and release 2.0.1's
+views mend them (``make x8-views-2.0.1``). Release 2.0's views, package and
+configuration are rebuilt unchanged beside them (DR-53).
+
+- The LEF repeated the 66 M9 supply straps as M9 obstructions (DR-51).
+- The abstract writer grows and merges shapes, so its obstructions on M4
+  and M5 covered or touched the signal pins: one rectangle equal to a pin,
+  merged strips over whole rows of pins, and the block's own wire leaving
+  each pin. Sign-off's routing check at the top gave 32 end-of-line markers
+  between the top's wires on those pins and the block (DR-59). Release
+  2.0.1's LEF keeps the default abstract away from the pin edges and the
+  block's exact shapes near them, with every pin cut out of the
+  obstructions and the block's own wire at each pin in that pin's port.
+- The models had no hold check at ``rst_n`` and ``ring_rst_n``, since the
+  block's own constraints treat its resets as asynchronous. The top drives
+  them from its synchronizers, so they are clocked paths (flat hold 98.1,
+  59.2 and 32.9 ps at SS, TT and FF at ``rst_n`` in run r1). Release 2.0.1's view
+  constraints time them as clocked inputs, and every model now has setup and
+  hold at both (DR-60).
+
+Figures
+-------
+
+Run r1 (final DEF MD5 ``a1fc7ebb...``), its sign-off run
+``signoff-slice-2`` (**SIGNOFF PASS**, 29 checks, recorded) and its own
+checks. The block's run of release 2.0.1 on the same GDS and RTL,
+``signoff-201-2``, gave **SIGNOFF PASS** with 29 checks.
+
+Worst slack in ps, through the block's Liberty (sign-off) and flat through
+both netlists and SPEFs (``make slice-flat``):
+
+==========  =============  ==========  ============  =========
+mode        setup Liberty  setup flat  hold Liberty  hold flat
+==========  =============  ==========  ============  =========
+func SS     +96.5          +28.8       +34.3         +22.9
+func TT     +196.5         +186.9      +21.0         +18.2
+func FF     +250.8         +231.1      +14.2         +14.1
+shift SS    +883.9         +433.4      +33.1         +24.8
+shift TT    +918.8         +600.5      +20.9         +18.2
+shift FF    +937.1         +694.2      +14.3         +13.9
+==========  =============  ==========  ============  =========
+
+The flat run's worst setup lies inside the block (``u_hfilt``, 28.8 ps at
+SS, as in the block's own run with its port budgets); the top's own worst is
+the result stage's ``res_ready`` select. Its worst hold at FF is a ring
+input port into the ring stage (14.1 ps).
+
+Pins with the largest differences, Liberty less flat, in mode ``func``
+(381 pins, 279 on ``clk`` and 102 on ``ring_clk``; 151 in ``shift``, within
+1.2 ps):
+
+==================  =======  ======  =========  =========  ==========
+pin                 check    corner  Liberty    flat       difference
+==================  =======  ======  =========  =========  ==========
+``desc_data[38]``   hold     SS      311.8      304.9      +6.9
+``desc_data[44]``   hold     SS      308.8      302.4      +6.4
+``desc_data[11]``   hold     SS      326.2      320.9      +5.3
+``desc_data[60]``   hold     SS      352.8      347.6      +5.2
+``desc_data[14]``   hold     SS      310.7      305.6      +5.1
+``desc_data[38]``   hold     TT                            +4.4
+``desc_data[11]``   hold     FF                            +2.8
+==================  =======  ======  =========  =========  ==========
+
+The five pins at SS are over the bound of 5 ps (DR-61, open). Setup at the
+same pins reads up to 7.9 ps lower through the model, within its bound of
+25 ps. Three different drivers at the pins were tried (record Release
+2.0.1, Runs); what remains is the model's lumped 100 um of wire inside the
+block, which needs a buffer at each input pin in the block's own layout.
+
+Clock of ``clk`` from the top's port, late derate:
+
+==========================  ====================  ====================
+sinks                       SS                    FF
+==========================  ====================  ====================
+block registers (8,653)     278.0 to 312.6 ps     172.4 to 198.8 ps
+block macro clock pins      289.7 to 327.6 ps     175.4 to 198.6 ps
+``u_desc_stage``            293.7 to 296.7 ps     159.6 to 162.1 ps
+``u_stream_stage``          291.1 to 296.5 ps     158.4 to 162.1 ps
+``u_res_stage``             286.3 to 287.8 ps     168.6 to 169.8 ps
+``u_core_reset_sync``       270.4 ps              151.9 ps
+flat insertion / skew       327.6 / 57.1 ps       198.8 / 46.9 ps
+tree check, after the tree  324.5 / 49.6 ps       200.6 / 42.3 ps
+tree check, routed          319.0 / 49.6 ps       195.5 / 42.8 ps
+==========================  ====================  ====================
+
+The ring stages arrive at 156.1 to 160.0 ps at SS against the block's ring
+registers at 73.2 to 75.1 ps (no limit applies to ``ring_clk``).
+
+=====================================  ===================================
+figure                                 run r1
+=====================================  ===================================
+die                                    264.654 x 174.690 um, 46,232.4 um2
+placed cells of the top                4,627 (725 flops)
+cell area of the top                   654.6 um2
+utilization of the core, block in      85.8%
+wire                                   75,922 um
+power on the workload, TT              64.21 mW (block 62.94, top 1.28)
+IR drop, top's grid                    0.26% VDD, 0.29% VSS (limit 1%)
+IR drop, block's own run               0.40% (limit 1%)
+cycles a pair, two-filter search       573.6 (1,147.2 at four lanes)
+cycles a pair, single-filter search    568.0 (1,136 at four lanes)
+=====================================  ===================================
+
+Own checks on r1: ``make slice-cts-check`` and ``slice-clock-check`` pass,
+``slice-clock-check-fail`` fails on the placed database (skew), ``make
+slice-grid-fail`` fails with the M9 offset half a pitch off, ``make
+slice-scan-shift`` shifts all 18 chains with every memory unchanged and
+``slice-scan-shift-fail`` fails on a cut link of chain 17, ``make
+slice-equivalence`` proves the top's final netlist EQUIVALENT to its RTL
+with the block a box and ``slice-equivalence-fail`` finds two swapped
+result bits NOT-EQUIVALENT, ``make slice-stage-rate`` passes and fails on
+the bubble copy, and ``make slice-flat-fail`` fails on its three cases.
+``make slice-flat`` fails on the five pins above.
+
+Not done in this record: ``make signoff`` from a clean checkout of the
+release commit, beside the lock.
