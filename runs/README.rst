@@ -36,6 +36,7 @@ x8 r1 (2.0, first spin)       13aaf61  sign-off   +67.7     0         +13.8     
 x8 r2, signoff-x8-2           13aaf61  sign-off   +35.2     0         +13.8     6, free    0      66,844   10,008
 x8 r2, signoff-x8-3           13aaf61  sign-off   +35.2     0         +13.8     6, free    0      66,844   10,008
 release-2.0                   0cefb67  sign-off   +35.2     0         +13.8     6, free    0      66,844   10,008
+signoff-x8-4 (2.0, new lock)  bc6f450  sign-off   +35.2     0         +13.8     not run    0      66,844   10,008
 2.0.1 block, signoff-201-1    d7aafe4  sign-off   +35.2     0         +13.8     not run    0      66,844   10,008
 2.0.1 block, signoff-201-2    549aa9b  sign-off   +35.2     0         +13.8     not run    0      66,844   10,008
 slice t1 (grid as generated)  e61f24e  floorplan  -         -         -         not run    -      -        -

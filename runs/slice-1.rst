@@ -301,5 +301,14 @@ result bits NOT-EQUIVALENT, ``make slice-stage-rate`` passes and fails on
 the bubble copy, and ``make slice-flat-fail`` fails on its three cases.
 ``make slice-flat`` fails on the five pins above.
 
+Release 2.0's own configuration still passes under the lock's new limits
+(the outline's 38,200 um2 and 1% of IR drop): ``signoff-x8-4``, **SIGNOFF
+PASS**, 30 checks.
+
+CI with the top's function checks, stage rate check and its flow through
+global placement with an early sign-off run (``make ci``) passed on a clean
+clone of commit ``efd6042`` with an empty HOME, alone on the machine, in 16
+min 41 s.
+
 Not done in this record: ``make signoff`` from a clean checkout of the
 release commit, beside the lock.
