@@ -301,6 +301,10 @@ result bits NOT-EQUIVALENT, ``make slice-stage-rate`` passes and fails on
 the bubble copy, and ``make slice-flat-fail`` fails on its three cases.
 ``make slice-flat`` fails on the five pins above.
 
+``signoff run signoff/ifs_slice.toml --release`` on the same layout gave
+**SIGNOFF PASS** under the release bars, 30 checks with the record compared
+(11 min 41 s).
+
 Release 2.0's own configuration still passes under the lock's new limits
 (the outline's 38,200 um2 and 1% of IR drop): ``signoff-x8-4``, **SIGNOFF
 PASS**, 30 checks.
