@@ -725,8 +725,9 @@ Counting edges of the domain's own clock from the first that samples the
 port at its new level, every ready and valid of that domain is low after
 edge 5 of the assertion, and the readies are high again after edge 5 of the
 release, so the first transfer can be accepted at edge 6 (specification,
-Resets). While the core is held in reset, the ring node answers every
-request for the unit with status 2.
+Resets). While the core is held in reset, and for a few ring cycles after
+it, the ring node answers every request for the unit with status 2
+(interface, Resets at the ports).
 
 The descriptor source and the stream source must be reset together with
 ``rst_n``, so that after a core reset both restart at the first beat of a

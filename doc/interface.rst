@@ -34,8 +34,10 @@ ring_out_valid       out    1      ring_clk  south    4 ns
 ring_out_data        out    48     ring_clk  south    4 ns
 ring_out_ready       in     1      ring_clk  south    4 ns
 scan_en              in     1      -         south    shift mode
-scan_in              in     16     clk       south    shift mode
-scan_out             out    16     clk       south    shift mode
+scan_in[14:0]        in     15     clk       south    shift mode
+scan_in[15]          in     1      ring_clk  south    shift mode
+scan_out[14:0]       out    15     clk       south    shift mode
+scan_out[15]         out    1      ring_clk  south    shift mode
 ===================  =====  =====  ========  =======  =================================
 
 Descriptor
@@ -70,9 +72,11 @@ bits     field        meaning
 Results leave in descriptor order, one for each descriptor.
 
 A result with ``err`` set carries pair 0 and every cost bit set from release
-1.1 on, so that no errored block wins a comparison of costs. Release 1.0 left
-both fields unspecified for such a result (they came from whatever the buffers
-held), and only its id and ``err`` could be relied on.
+1.1 on, so that an errored block never costs less than another block. A
+saturated cost ties with it, so the mode decision reads ``err`` to exclude
+an errored block. Release 1.0 left both fields unspecified for such a
+result (they came from whatever the buffers held), and only its id and
+``err`` could be relied on.
 
 Ring messages
 -------------
@@ -93,8 +97,9 @@ this unit and leaves as a response (op 2) with the same ``hop`` (zero), the
 address, the status and, for a read, the data; a write's response carries
 the written data. A write or read with a nonzero ``hop`` leaves with ``hop``
 one less and every other field unchanged. A response and op 3 leave
-unchanged. ``ring_in_ready`` is high only while the node's buffer is empty,
-so the node takes the next message only after the previous one has left on
+unchanged. A read answered with status 1 or 2 carries zero data.
+``ring_in_ready`` is high only while the node's buffer is empty, so the node
+takes the next message only after the previous one has left on
 ``ring_out``.
 
 Registers
@@ -125,8 +130,9 @@ A TABLE_LOW write stores the low half and sets the staging bit. A TABLE_HIGH
 write with the staging bit set writes ``{high, low}`` to table word
 TABLE_INDEX, clears the staging bit and increments TABLE_INDEX (wrapping from
 127 to 0); its response is sent once the word is in the table. Without the
-staging bit, TABLE_HIGH is answered with status 3 and changes nothing. A core
-reset clears the staging bit.
+staging bit, TABLE_HIGH is answered with status 3 and changes nothing. A
+TABLE_INDEX write leaves the staging bit and the staged low half as they
+are. A core reset clears the staging bit.
 
 CTRL bit 1 (release 1.4) selects the single-filter search, which visits
 pairs 0, 4 and 8 only (ENTRESOL-IFS specification, section Single-filter
@@ -139,8 +145,9 @@ value, and a block already started finishes with the old one. No write,
 at any time, mixes the two searches within a block or stops the unit. A
 descriptor that is queued but not yet started when the write is accepted is
 searched the new way, so a host that switches the search at a given
-descriptor writes CTRL once the last descriptor of the old search has been
-started, for example once that block's result has arrived.
+descriptor writes CTRL once the last block of the old search has started
+(for example once its result has arrived) and sends the first descriptor
+of the new search only after the write's response has arrived.
 
 A table write to band b (TABLE_INDEX bit 6) waits while any block with that
 band is between its start by the sequencer and the push of its result, and
@@ -167,7 +174,34 @@ reset           readies and valids                     dropped
 
 A ring request in flight at a core reset is answered with status 2 and is
 never executed again. While the core is in reset, the node answers every
-request addressed to it with status 2 at once.
+request addressed to it with status 2 at once, in the ring cycle after it
+takes the request. The ring half learns of the core's hold through a
+two-stage synchronizer and of its end through the reset handshake
+(specification, Crossing), so these answers begin and end late. Counting
+rising edges of ``ring_clk`` after edge 5 of the core reset's assertion or
+release (specification, Resets), with ``ring_clk`` at 100 MHz:
+
+- The ring half sees the hold after the second or third ring edge. From
+  then on the node answers a request for the unit with status 2 in the
+  ring cycle after it takes it, and a request that it already holds in the
+  ring cycle after it sees the hold. Every request taken from the fourth
+  ring edge until the end given below is answered with status 2.
+- The hold ends at edge 5 of the release, or when the ring half's
+  acknowledge reaches the core if that is later. The acknowledge rises at
+  the third or fourth ring edge after the assertion's edge 5 and reaches
+  the core within four ``clk`` edges.
+- A request taken up to the second ring edge after the hold ends is
+  answered with status 2, one taken at the third may be, and every request
+  taken from the fourth on reaches the registers.
+
+After a reset longer than five ring cycles, the status-2 answers therefore
+end with a request taken 2 or 3 ring edges after the core's readies rise.
+After a reset of three ring cycles or less the hold outlasts the reset, and
+they end with a request taken at the seventh ring edge after the
+assertion's edge 5 at the latest. A core reset that comes while the ring
+half still acknowledges an earlier one starts its hold only when that
+acknowledge has fallen (specification, Crossing), and the counts start
+there.
 
 The descriptor source and the stream source are in the unit's reset domain
 and must be reset with ``rst_n``. After a core reset, the first descriptor
@@ -210,7 +244,9 @@ Loading and search
 A buffer belongs to one side at a time. The loader owns it until its frame
 has ended, and the sequencer from then until two cycles after the block's
 last source read. ``s_axis_tready`` is low while the loader has no free
-buffer. The loader can take the first beats of a frame (up to 16, all in
+buffer. With the other buffer free and the next frame's descriptor queued,
+the loader takes that frame's first beat 2 cycles after the last beat of a
+frame. The loader can take the first beats of a frame (up to 16, all in
 the reference part) before the frame's descriptor is queued, and then waits
 for the descriptor with ``s_axis_tready`` low. The sequencer waits while no
 buffer holds a complete frame.
@@ -222,6 +258,12 @@ The sequencer reserves a result entry before it starts a block, and does not
 start one while both entries are reserved or full. A low ``res_ready``
 therefore stops the search at the next block boundary and never drops a
 result. Results leave in descriptor order.
+
+When the port register is free, ``res_valid`` rises in the cycle after the
+block's ``res_push`` (specification, Pipeline and the h* wait), 30 cycles
+after its last issue cycle (31 at the ports of the top, behind its result
+stage). A block held for a result entry issues first 1 cycle after a
+result is taken at the port.
 
 Ring node
 ~~~~~~~~~

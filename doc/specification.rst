@@ -150,13 +150,15 @@ The result carries the block id, the chosen pair index, the error flag and
 the best cost saturated to 43 bits (2^43 - 1).
 
 From release 1.1, a block with the error flag reports pair 0 and cost
-2^43 - 1 (every cost bit set), so that the mode decision, which compares
-costs across candidate modes, never picks an errored block. Its id and error
-flag are as for any other block. The block is still searched, so the cycle
-count and the order of results do not change, and every result without the
-error flag is the same bit for bit as in release 1.0. Release 1.0 left the
-pair and cost of an errored block unspecified: they came from whatever the
-buffers held.
+2^43 - 1 (every cost bit set), so that an errored block never costs less
+than another block. A block without error whose cost saturates also reports
+2^43 - 1 and ties with it, so the mode decision, which compares costs
+across candidate modes, reads ``err`` to exclude an errored block. Its id
+and error flag are as for any other block. The block is still searched, so
+the cycle count and the order of results do not change, and every result
+without the error flag is the same bit for bit as in release 1.0. Release
+1.0 left the pair and cost of an errored block unspecified: they came from
+whatever the buffers held.
 
 Single-filter search
 ~~~~~~~~~~~~~~~~~~~~
@@ -312,8 +314,9 @@ interpolated rate and factor 10 cycles after ``sb_valid`` and ``ifs_cost``
 its abort, ``hsel_valid`` and ``res_push`` 15 cycles after it. The sequencer
 starts slot 3 in the cycle after ``hsel_valid``, so ``Lh = 13 + 15 = 28``
 idle cycles. The workload run also measures it as the block period less
-``5*P``. It does not depend on the block size or LANES. When slot 2 is abandoned, ``hsel_valid`` comes with
-its abort and slot 3 starts earlier.
+``5*P``. It does not depend on the block size or LANES. When slot 2 is
+abandoned, ``hsel_valid`` comes with its abort and slot 3 starts earlier.
+When the block's last slot is abandoned, ``res_push`` comes with its abort.
 
 The throughput goal bounds it: ``(5*1136 + Lh) / 5`` must stay within 2% of
 1,140 cycles, so ``Lh`` may be at most 134 cycles. At LANES = 8 the goal
@@ -327,14 +330,17 @@ A block follows the one ahead at once only when its frame is already
 loaded, and the loader writes a frame only into the buffer that the block
 two ahead has released. In a stream that is never throttled, the first beat
 of frame k is therefore taken 4 cycles after the last issue cycle of block
-k-2. That is 3 cycles after the first issue cycle of block k-1, and one beat
-is taken each cycle. Block k follows block k-1 at once when the last beat of
-its frame comes at least one cycle before the last issue cycle of block k-1,
-which holds when
+k-2 at LANES = 8, and 3 cycles after it at LANES = 4 (4 when an abort cut
+that block's last pair short, and then the eight-lane figures below hold).
+That is 3 cycles (2 at LANES = 4) after the first issue cycle of block k-1,
+and one beat is taken each cycle. Block k
+follows block k-1 at once when the last beat of its frame comes at least
+one cycle before the last issue cycle of block k-1, which holds when
 
 .. code-block:: text
 
-   I(k-1) >= N(k) + 4
+   I(k-1) >= N(k) + 4   at LANES = 8
+   I(k-1) >= N(k) + 3   at LANES = 4
 
 I is a block's issue cycles, counted from its first issue cycle to the first
 of a block that follows it at once. It is ``3*P`` in the single-filter
@@ -343,15 +349,17 @@ abandonment cuts. N is the frame's beats as under Stream framing and
 errors, or the beats up to ``tlast`` for an errored frame. A block whose
 frame is later issues first 2 cycles after the frame's last beat. With a
 descriptor queued and a result entry free (see Issue), block k therefore
-starts ``max(I(k-1), N(k) + 4)`` cycles after block k-1, and when the
-second term is the larger, the stream sets the rate. The block is searched
-as any other, so its result does not change.
+starts ``max(I(k-1), N(k) + 4)`` cycles after block k-1 at LANES = 8 and
+``max(I(k-1), N(k) + 3)`` at LANES = 4, and when the second term is the
+larger, the stream sets the rate. The block is searched as any other, so
+its result does not change.
 
 The testbench times an interval only when the frame was complete 10 cycles
 before the last issue cycle of the block ahead, which needs
-``I(k-1) >= N(k) + 13``. The eight-lane vectors of single_sizes,
-single_errors and single_abandon are ordered so that every block follows
-one whose issue cycles exceed its frame's beats by more than 20.
+``I(k-1) >= N(k) + 13`` (``N(k) + 12`` at LANES = 4). The eight-lane
+vectors of single_sizes, single_errors and single_abandon are ordered so
+that every block follows one whose issue cycles exceed its frame's beats by
+more than 20.
 
 The table gives, at LANES = 8 (``P = (H + 7) * W / 8``, ``Lh = 28``), each
 size's frame beats and its issue cycles in both searches without
@@ -391,13 +399,17 @@ frame, and an 8x8 block feeds only an 8x8 frame and none that the
 testbench can time. In the two-filter search an 8x8 block feeds frames up
 to 32x8 at once, and 64x16 is the shortest block that feeds a 64x64 frame.
 
-The constants were measured on the release 2.0 RTL. The sizes run of ``make
-x8-bench`` infers block 0's first issue 2 cycles after its last beat. In
-``make x8-bench-4lane`` the testbench finds the 16x8 frame of single_sizes
-block 22 (46 beats, behind an 8x8 block of 45 issue cycles) complete 4
-cycles after the last issue cycle of the block ahead, and the 8x8 frame of
-single_abandon block 9 (38 beats, behind an 8x8 block of 45) complete 4
-cycles before it. Both agree with ``I(k-1) - N(k) - 3``.
+The eight-lane constants were measured on the release 2.0 RTL. The sizes
+run of ``make x8-bench`` infers block 0's first issue 2 cycles after its
+last beat. In ``make x8-bench-4lane`` the testbench finds the 16x8 frame of
+single_sizes block 22 (46 beats, behind an 8x8 block of 45 issue cycles)
+complete 4 cycles after the last issue cycle of the block ahead, and the
+8x8 frame of single_abandon block 9 (38 beats, behind an 8x8 block of 45)
+complete 4 cycles before it. Both agree with ``I(k-1) - N(k) - 3``. The
+four-lane constants were measured at the ports of release 1.5
+(``runs/ports-1.rst``). With three 32x8 blocks of 628 issue cycles, block 0
+issued first 2 cycles after the last beat of frame 0, and the first beat of
+frame 2 came 632 cycles after that beat, which is 2 + 627 + 3.
 
 Units
 -----
@@ -588,7 +600,9 @@ leave as usual. A message held in the node is lost.
 
 While a domain is in reset, the readies and valids of its own ports are low.
 The other domain's ports keep working, except that the ring node answers
-every request addressed to this unit with status 2 while the core is held.
+every request addressed to this unit with status 2 from shortly after a
+core reset begins until a few ring cycles after it ends (interface
+description, section Resets at the ports).
 
 Crossing
 ~~~~~~~~
@@ -619,7 +633,8 @@ Requests in flight at a reset are answered or dropped, never replayed:
 - At a core reset, a request that has crossed or waits to cross is answered
   with status 2 (core in reset). The request may have taken effect before
   the reset (a TABLE_HIGH may have written its word), so a host that needs
-  it reads back and repeats it.
+  the request writes it again after the reset, and for a table word that
+  means TABLE_INDEX, TABLE_LOW and TABLE_HIGH.
 - At a ring reset, the request and its response are dropped. A request that
   the core has already taken is completed there, and its response is
   discarded at the crossing.

@@ -91,3 +91,7 @@ layout, since no layout step ran again, so its row has no overflow. In
 route-3, overflow counts the edges over the derated capacity, each with free
 tracks; the ECO runs route their touched nets incrementally and report no
 overflow figure.
+
+``ports-1.rst`` records the port cases driven against the documents on
+releases 1.5 and 2.0 and the top, which changed the documents only and so
+have no row here.
