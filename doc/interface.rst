@@ -261,9 +261,11 @@ result. Results leave in descriptor order.
 
 When the port register is free, ``res_valid`` rises in the cycle after the
 block's ``res_push`` (specification, Pipeline and the h* wait), 30 cycles
-after its last issue cycle (31 at the ports of the top, behind its result
-stage). A block held for a result entry issues first 1 cycle after a
-result is taken at the port.
+(31 at the ports of the top, behind its result stage) after the last issue
+cycle of the subblock that decides the block's last pair: its last
+subblock, or the subblock after which that pair is abandoned. A block held
+for a result entry issues first 1 cycle after a result is taken at the
+port.
 
 Ring node
 ~~~~~~~~~

@@ -93,5 +93,6 @@ tracks; the ECO runs route their touched nets incrementally and report no
 overflow figure.
 
 ``ports-1.rst`` records the port cases driven against the documents on
-releases 1.5 and 2.0 and the top, which changed the documents only and so
-have no row here.
+releases 1.5 and 2.0 and the top, and ``ports-2.rst`` the correction of the
+result latency given there; both changed the documents only and so have no
+row here.

@@ -89,7 +89,9 @@ them:
   (specification, Pipeline and the h* wait).
 - ``res_valid`` rises in the cycle after ``res_push`` when the port register
   is free, 30 cycles after the block's last issue cycle, and 31 at the top's
-  ports (interface description, Results).
+  ports (interface description, Results). That count holds only when the
+  block's last pair is not abandoned; ``ports-2.rst`` records the
+  correction.
 - A block held for a result entry issues first 1 cycle after a result is
   taken at the port (interface description, Results).
 - With the other buffer free and the next frame's descriptor queued, the
