@@ -22,6 +22,9 @@ ifdef LAYOUT_AREA_PER_PERIOD
 export IFS_ROUTER_SETTINGS := $(CURDIR)/tools/grade.tcl
 endif
 
+# The router's wiring check, behind the procedure wiring_faults (tools/wiring.tcl).
+export IFS_WIRING_CHECK := $(CURDIR)/tools/wiring.tcl
+
 # EQUIVALENCE
 EQUIV_TOOL := eqcheck
 
