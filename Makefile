@@ -152,6 +152,25 @@ $(RESULTS)/5_route.odb: $(ECO2_START) $(call digest,eco2,$(ECO2_TABLE) flow/eco2
 	  >$(LOGS)/5_2_eco2.log 2>&1 || (tail -30 $(LOGS)/5_2_eco2.log; exit 1)
 	sed -n '3,8p' $(FLOW_REPORTS)/eco2.txt
 	$(ORFS) do-5_route do-5_route.sdc
+else ifdef INPUT_BUFFER_START
+# INPUT BUFFERS
+# A layout with a buffer at each input pin starts from the routed database in INPUT_BUFFER_START:
+# flow/input_buffers.tcl adds the buffers beside the pins and routes the touched nets, and the ECO, fill and
+# final stages follow.
+$(RESULTS)/5_route.odb: $(INPUT_BUFFER_START) $(call digest,input_buffers,flow/input_buffers.tcl flow/eco.tcl \
+  flow/grt_pre.tcl flow/set_rc.tcl tools/wiring.tcl $(FLOW_INPUTS) $(LAYOUT_HOOK_FILES))
+	mkdir -p $(RESULTS) $(FLOW_REPORTS) $(LOGS)
+	cp $(dir $(INPUT_BUFFER_START))5_1_grt.sdc $(RESULTS)/
+	IFS_START=$(INPUT_BUFFER_START) IFS_OUT=$(RESULTS)/5_2_route.odb IFS_REPORTS=$(FLOW_REPORTS) IFS_SDC=$(FLOW_SDC) \
+	  IFS_INPUT_BUFFER=$(INPUT_BUFFER_CELL) IFS_INPUT_BUFFER_SKIP="$(INPUT_BUFFER_SKIP)" IFS_ROOT=$(CURDIR) \
+	  IFS_PLATFORM=$(ASAP7) PLATFORM_DIR=$(ASAP7) IFS_SLOW_LIBS="$(PNR_LIBS) $(MACRO_LIBS)" \
+	  IFS_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+	  $(PNR_RUN) flow/input_buffers.tcl >$(LOGS)/5_1_input_buffers.log 2>&1 || \
+	  (tail -30 $(LOGS)/5_1_input_buffers.log; exit 1)
+	sed -n '1,3p' $(FLOW_REPORTS)/input_buffers.txt
+	$(ROUTE_ECO)
+	sed -n '/^figure/,/^$$/p' $(FLOW_REPORTS)/5_2_eco.txt
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 else ifndef SPARE_START
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call digest,eco,flow/eco.tcl flow/set_rc.tcl $(LAYOUT_HOOK_FILES))
 	$(ORFS) do-5_2_route
@@ -283,6 +302,8 @@ own-checks-fail: $(RESULTS)/6_final.def $(RESULTS)/6_final.odb $(BUILD)/placed.d
 export IFS_TIMER_SETTINGS := $(CURDIR)/tools/timer.tcl
 VIEWS := build/views
 VIEW_CHECK := build/view-check
+# The mode SDCs that the view SDCs and their check start from: the block's own, unless a release names others.
+VIEW_MODE_SDCS := constraints
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
 CORNER_LIBS_slow := $(PNR_LIBS) $(MACRO_LIBS)
@@ -315,9 +336,9 @@ $(VIEWS)/ifs_%.spef: $(LAYOUT)/6_final.odb flow/write_views.tcl
 # The port delays count from the mean clock arrival at the registers, which differs by corner, so each
 # corner has its own SDC. The names without a corner hold the slow corner's, at which the block is closed.
 define view_sdc
-$(VIEWS)/ifs_$(1)_%.sdc: $(LAYOUT)/6_final.odb $(VIEWS)/ifs_%.spef constraints/$(1).sdc flow/write_view_sdc.tcl \
+$(VIEWS)/ifs_$(1)_%.sdc: $(LAYOUT)/6_final.odb $(VIEWS)/ifs_%.spef $(VIEW_MODE_SDCS)/$(1).sdc flow/write_view_sdc.tcl \
   $(IFS_TIMER_SETTINGS)
-	IFS_IN=$$< IFS_MODE_SDC=constraints/$(1).sdc IFS_PARASITICS=$(VIEWS)/ifs_$$*.spef IFS_CORNER=$$* \
+	IFS_IN=$$< IFS_MODE_SDC=$(VIEW_MODE_SDCS)/$(1).sdc IFS_PARASITICS=$(VIEWS)/ifs_$$*.spef IFS_CORNER=$$* \
 	  IFS_LIBS="$$(CORNER_LIBS_$$*)" IFS_OUT=$$@ $$(PNR_RUN) flow/write_view_sdc.tcl >$$@.log 2>&1 || (tail $$@.log; exit 1)
 	grep '^MEAN' $$@.log
 endef
@@ -352,9 +373,10 @@ printf '%s\n' "set view_liberty {$(CORNER_LIBS_$(2))}" "set view_netlist $(abspa
 endef
 
 $(VIEW_CHECK)/%.txt: $(VIEWS)/ifs_%.sdc $(VIEWS)/ifs.v $(LAYOUT)/6_final.odb flow/check_view_sdc.tcl \
-  flow/report_mode_slack.tcl scripts/compare_slack.py $(IFS_TIMER_SETTINGS)
+  flow/report_mode_slack.tcl scripts/compare_slack.py $(IFS_TIMER_SETTINGS) \
+  $(addprefix $(VIEW_MODE_SDCS)/,$(addsuffix .sdc,$(VIEW_MODES)))
 	mkdir -p $(VIEW_CHECK)
-	IFS_IN=$(LAYOUT)/6_final.odb IFS_SDC=constraints/$(call view_mode,$*).sdc IFS_MODE=$(call view_mode,$*) \
+	IFS_IN=$(LAYOUT)/6_final.odb IFS_SDC=$(VIEW_MODE_SDCS)/$(call view_mode,$*).sdc IFS_MODE=$(call view_mode,$*) \
 	  IFS_CORNER=$(call view_corner,$*) IFS_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" \
 	  IFS_PARASITICS=$(VIEWS)/ifs_$(call view_corner,$*).spef IFS_OUT=$(VIEW_CHECK)/$*.flow.txt \
 	  $(PNR_RUN) flow/report_mode_slack.tcl >$(VIEW_CHECK)/$*.flow.log 2>&1 || (tail $(VIEW_CHECK)/$*.flow.log; exit 1)
@@ -384,8 +406,10 @@ views-check-fail: $(VIEWS)/ifs.v $(VIEWS)/ifs_slow.spef $(VIEWS)/ifs_func_fast.s
 # sign-off run; then release 1.3, release 1.2 with spare cells, with the spare check, the same checks, the
 # hand-off package held to its manifest and its own sign-off run; then release 1.4, the metal-only ECO on
 # release 1.3, and release 1.5, the new spin with gated macro clocks, each with its checks, package and
-# sign-off run. Checks that fail are reported and the rest still run; the target fails at the end if any
-# did.
+# sign-off run; then release 2.0, the eight-lane derivative, release 2.0.1, its mended views, and release
+# 2.1, its layout with a buffer at each input pin, each with its checks, package and sign-off run; last the
+# top around release 2.1's block. Checks that fail are reported and the rest still run; the target fails at
+# the end if any did.
 RELEASE_TARGETS := own-checks own-checks-fail scan-shift-final views views-check-fail signoff-run
 ECO_TARGETS := eco-bench-fail eco-final eco-checks eco-checks-fail eco-own-checks eco-scan-shift eco-equivalence \
   eco-equivalence-fail eco-views eco-signoff-run
@@ -406,7 +430,7 @@ X8_TARGETS = x8-final x8-cts-checks x8-own-checks x8-macro-timing x8-spares-chec
 signoff: final
 	@failed=""; \
 	for target in $(RELEASE_TARGETS) $(ECO_TARGETS) $(GRADE_TARGETS) $(SPARES_TARGETS) $(ECO2_TARGETS) $(LP_TARGETS) \
-	  $(X8_TARGETS) $(X8_201_TARGETS) $(SLICE_TARGETS); do \
+	  $(X8_TARGETS) $(X8_201_TARGETS) $(X8_21_TARGETS) $(SLICE_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -1865,6 +1889,7 @@ x8-function: $(X8_SRC)/design.json
 	signoff run signoff/ifs_x8.toml --only lock,design,bench,mutants,coverage --out build/signoff/x8-function
 
 include mk/release201.mk
+include mk/release21.mk
 include mk/slice_flow.mk
 include mk/slice_bench.mk
 include mk/slice_checks.mk
