@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = ifs_slice
 export PLATFORM = asap7
 
 # The top Makefile passes IFS_ROOT (the repository), IFS_BUILD (this flow's outputs) and IFS_BLOCK_VIEWS
-# (the block's hand-off views of release 2.0.1) and IFS_BLOCK_GDS (its GDS).
+# (the block's hand-off views of release 2.1) and IFS_BLOCK_GDS (its GDS).
 export IFS_FLOW = $(IFS_ROOT)/flow
 export IFS_FLOORPLAN = $(IFS_BUILD)/floorplan
 export SDC_FILE = $(IFS_ROOT)/constraints/slice_flow.sdc

@@ -1,4 +1,4 @@
-# RELEASE 2.0.1: THE TOP'S BENCH
+# THE TOP'S BENCH
 # build/slice/src is the eight-lane copy with the top's RTL added and the top's bench, tb/ifs_slice_tb.sv,
 # made from the block's by slice/tb.patch. The bench runs sign-off's twelve runs through ifs_slice on the
 # block's vectors, with the probes of the nets between the top and the block (IFS_SLICE_PROBES) that time

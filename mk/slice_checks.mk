@@ -1,10 +1,10 @@
-# RELEASE 2.0.1: CHECKS OF THE TOP'S FINAL NETLIST
+# CHECKS OF THE TOP'S FINAL NETLIST
 # The netlist is written from the top's final database, with the block as a cell of the Liberty model that
 # the top's synthesis read. The database is followed by its digest, and the block's final netlist and chain
 # report are named in the recipes only, so that no target here can start a layout of the top or the block.
 SLICE_NETLIST := $(SLICE)/flow/final.v
 SLICE_LAYOUT := $(call digest,slice_checks_layout,$(SLICE_RESULTS)/6_final.odb)
-SLICE_BLOCK_NETLIST := $(X8_201_VIEWS)/ifs.v
+SLICE_BLOCK_NETLIST := $(X8_21_VIEWS)/ifs.v
 SLICE_BLOCK_LIB := $(SLICE_VIEWS)/ifs_func_slow.lib
 
 $(SLICE_NETLIST): $(SLICE_LAYOUT) flow/write_verilog.tcl

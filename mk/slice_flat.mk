@@ -1,7 +1,7 @@
-# RELEASE 2.0.1: FLAT TIMING OF THE TOP
+# FLAT TIMING OF THE TOP
 # The top's final netlist with the block's own netlist and wires under u_ifs, one mode and corner a session,
 # and the same top with the block as its Liberty model of that mode and corner. The slack at each of the
-# block's pins is compared between the two. The block's netlist and SPEF come from release 2.0.1's views and
+# block's pins is compared between the two. The block's netlist and SPEF come from release 2.1's views and
 # are named in the recipes only, as in the top's other checks. The top's final database and netlist are
 # followed by their digest, so that no target here can start a layout of the top or the block either.
 SLICE_FLAT := $(SLICE)/flat
@@ -13,17 +13,17 @@ SLICE_FLAT_LIMITS := IFS_INSERTION_MAX=350 IFS_SKEW_MAX=80
 SLICE_FLAT_COMPARE := python3 scripts/compare_boundary.py
 SLICE_FLAT_FAILS := $(SLICE_FLAT)/bad
 
-$(SLICE_FLAT)/% slice-flat slice-flat-fail slice-flat-fail-% slice-flat-2.0: THREADS = 4
+$(SLICE_FLAT)/% slice-flat slice-flat-fail slice-flat-fail-%: THREADS = 4
 
 # $(1) mode and corner, $(2) block: the Liberty model, or empty for the block's netlist, $(3) block SPEF,
 # $(4) stem of the reports
 slice_flat_run = IFS_MODE=$(call view_mode,$(1)) IFS_CORNER=$(call view_corner,$(1)) \
   IFS_SDC=constraints/slice_$(call view_mode,$(1)).sdc IFS_LIBS="$(CORNER_LIBS_$(call view_corner,$(1)))" \
   IFS_NETLIST=$(SLICE_FLAT_TOP) IFS_PARASITICS=$(SLICE_FLAT)/ifs_slice_$(call view_corner,$(1)).spef \
-  IFS_BLOCK_LIB=$(2) IFS_BLOCK_NETLIST=$(X8_201_VIEWS)/ifs.v IFS_BLOCK_PARASITICS=$(3) \
+  IFS_BLOCK_LIB=$(2) IFS_BLOCK_NETLIST=$(X8_21_VIEWS)/ifs.v IFS_BLOCK_PARASITICS=$(3) \
   IFS_OUT=$(4).txt.tmp IFS_PINS=$(4).pins $(PNR_RUN) flow/slice_flat.tcl >$(4).log 2>&1
 
-.PHONY: slice-flat slice-flat-fail slice-flat-2.0
+.PHONY: slice-flat slice-flat-fail
 slice-flat: $(foreach pair,$(SLICE_FLAT_PAIRS),$(SLICE_FLAT)/flat_$(pair).txt $(SLICE_FLAT)/liberty_$(pair).txt) \
   $(SLICE_FLAT)/clock_slow.txt $(SLICE_FLAT)/clock_fast.txt scripts/compare_boundary.py
 	@cat $(SLICE_FLAT)/clock_slow.txt $(SLICE_FLAT)/clock_fast.txt
@@ -43,7 +43,7 @@ define slice_flat_rules
 $(SLICE_FLAT)/flat_$(1).txt: $(SLICE_FLAT_LAYOUT) $(SLICE_FLAT)/ifs_slice_$(call view_corner,$(1)).spef \
   constraints/slice_$(call view_mode,$(1)).sdc $(SLICE_FLAT_INPUTS)
 	$(SLICE_FLAT_LIMITS) $(if $(filter func_slow func_fast,$(1)),IFS_CLOCK_OUT=$(SLICE_FLAT)/clock_$(call view_corner,$(1)).txt)\
-	  $$(call slice_flat_run,$(1),,$(X8_201_VIEWS)/ifs_$(call view_corner,$(1)).spef,$(SLICE_FLAT)/flat_$(1)) || \
+	  $$(call slice_flat_run,$(1),,$(X8_21_VIEWS)/ifs_$(call view_corner,$(1)).spef,$(SLICE_FLAT)/flat_$(1)) || \
 	  (cat $$@.tmp; tail -3 $(SLICE_FLAT)/flat_$(1).log; exit 1)
 	mv $$@.tmp $$@
 
@@ -66,20 +66,6 @@ $(foreach pair,$(SLICE_FLAT_PAIRS),\
 $(SLICE_FLAT)/clock_%.txt: $(SLICE_FLAT)/flat_func_%.txt
 	test -s $@
 
-# RELEASE 2.0'S MODELS
-# The models of release 2.0's package, as handed over, against the same flat runs.
-SLICE_FLAT_20 := $(SLICE_FLAT)/release-2.0
-SLICE_FLAT_20_VIEWS := handoff/2.0
-
-slice-flat-2.0: $(foreach pair,$(SLICE_FLAT_PAIRS),$(SLICE_FLAT)/flat_$(pair).txt $(SLICE_FLAT_20)/liberty_$(pair).txt) \
-  scripts/compare_boundary.py
-	$(SLICE_FLAT_COMPARE) compare --flat $(SLICE_FLAT) --liberty $(SLICE_FLAT_20) --views $(SLICE_FLAT_20_VIEWS) \
-	  --pairs $(SLICE_FLAT_PAIRS) >$(SLICE_FLAT_20)/boundary.txt; \
-	  status=$$?; cat $(SLICE_FLAT_20)/boundary.txt; exit $$status
-
-$(foreach pair,$(SLICE_FLAT_PAIRS),\
-  $(eval $(call slice_liberty_rules,$(pair),$(SLICE_FLAT_20),$(SLICE_FLAT_20_VIEWS)/ifs_$(pair).lib.gz)))
-
 # FAILING CASES
 # The comparison is seen to fail on a slow functional model whose setup check at one desc_data bit is 20 ps
 # short, and on a fast one whose hold check at another is; each bit lies midway in its bus's slack, not at
@@ -91,8 +77,10 @@ slice_flat_pair_hold := func_fast
 slice_flat_fault = $(SLICE_FLAT_FAILS)/$*/$(1)_$(slice_flat_pair_$*)
 
 .PHONY: $(addprefix slice-flat-fail-,$(SLICE_FLAT_FAULTS))
+# The target passes when every case fails as it must; their FAIL lines are printed marked as caught.
 slice-flat-fail: $(addprefix slice-flat-fail-,$(SLICE_FLAT_FAULTS))
-	@cat $(addsuffix /verdict.txt,$(addprefix $(SLICE_FLAT_FAILS)/,$(SLICE_FLAT_FAULTS)))
+	@echo "slice-flat-fail: each of the $(words $(SLICE_FLAT_FAULTS)) failing cases failed, as it must:"
+	@sed 's/^/  caught: /' $(addsuffix /verdict.txt,$(addprefix $(SLICE_FLAT_FAILS)/,$(SLICE_FLAT_FAULTS)))
 
 slice-flat-fail-setup slice-flat-fail-hold: slice-flat-fail-%: $(SLICE_FLAT)/flat_func_slow.txt $(SLICE_FLAT)/flat_func_fast.txt \
   $(SLICE_VIEWS)/ifs_func_slow.lib $(SLICE_VIEWS)/ifs_func_fast.lib scripts/compare_boundary.py

@@ -1,7 +1,7 @@
-# RELEASE 2.0.1: THE TOP'S LAYOUT
-# ifs_slice around release 2.0's block, which is a macro of its release 2.0.1 hand-off package (the abstract
-# and Liberty models committed in handoff/2.0.1, which package-check-2.0.1 holds to the views rebuilt from
-# the block) and release 2.0's GDS. Synthesis reads the top's own RTL with the block as a cell of its
+# THE TOP'S LAYOUT
+# ifs_slice around release 2.1's block, which is a macro of its hand-off package (the abstract and Liberty
+# models committed in handoff/2.1, which package-check-2.1 holds to the views rebuilt from the block) and
+# release 2.1's GDS. Synthesis reads the top's own RTL with the block as a cell of its
 # Liberty; the stock flow then runs with flow/slice.mk and the top's hooks in build/slice/flow.
 SLICE := build/slice
 SLICE_SYNTH := $(SLICE)/synth
@@ -11,7 +11,7 @@ SLICE_RESULTS := $(SLICE_WORK)/results/asap7/ifs_slice/base
 SLICE_LOGS := $(SLICE_WORK)/logs/asap7/ifs_slice/base
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/ifs_slice/base
 SLICE_VIEWS := $(SLICE)/views
-SLICE_BLOCK_GDS := $(X8_RESULTS)/6_final.gds
+SLICE_BLOCK_GDS := $(X8_21_RESULTS)/6_final.gds
 SLICE_BLOCK_FILES := $(SLICE_VIEWS)/ifs.lef $(SLICE_VIEWS)/ifs_func_slow.lib $(SLICE_VIEWS)/ifs_func_fast.lib
 # Sign-off reads the typical model too.
 SLICE_SIGNOFF_VIEWS := $(SLICE_BLOCK_FILES) $(SLICE_VIEWS)/ifs_func_typical.lib
@@ -27,7 +27,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
 # The package's copies, unpacked.
-$(SLICE_VIEWS)/%: handoff/2.0.1/%.gz
+$(SLICE_VIEWS)/%: handoff/2.1/%.gz
 	mkdir -p $(@D)
 	gunzip -c $< >$@
 
@@ -47,7 +47,7 @@ $(SLICE_SYNTH)/ifs.v: MACRO_LIBS := $(SLICE_VIEWS)/ifs_func_slow.lib
 $(SLICE_SYNTH)/ifs.v: SYNTH_LEFS := $(SYNTH_LEFS) $(SLICE_VIEWS)/ifs.lef
 # The digest takes the package's copies, since the unpacked views are made in the same run.
 $(SLICE_SYNTH)/ifs.v: $(X8_SRC)/design.json $(SLICE_BLOCK_FILES) $(call digest,slice_synth,slice/rtl/files.f $(SLICE_RTL) $(SLICE_SDC) \
-  tools/synth.tcl tools/tools.mk flow/kit.mk $(addprefix handoff/2.0.1/,$(addsuffix .gz,$(notdir $(SLICE_BLOCK_FILES)))))
+  tools/synth.tcl tools/tools.mk flow/kit.mk $(addprefix handoff/2.1/,$(addsuffix .gz,$(notdir $(SLICE_BLOCK_FILES)))))
 	rm -rf $(SLICE_SYNTH) && mkdir -p $(SLICE_SYNTH)
 	printf '%s\n' $(X8_SRC)/rtl/ifs_reset_sync.sv $(SLICE_RTL) >$(SLICE_SYNTH)/files.f
 	$(call synthesize,$(SLICE_SYNTH)/files.f,$(SLICE_SDC),$(SLICE_SYNTH))
@@ -120,15 +120,15 @@ $(1): $(2) flow/slice_report_clock.tcl flow/set_rc.tcl constraints/slice_func.sd
 	  $$(SLICE_CLOCK_RUN) >$$@.log 2>&1 || (cat $$@.tmp; tail -5 $$@.log; exit 1)
 	mv $$@.tmp $$@ && cat $$@
 endef
-$(eval $(call slice_clock_rule,$(SLICE_CHECKS)/clock_cts.txt,$(SLICE_RESULTS)/4_cts.odb,0,slow,$$(SLICE_SLOW_LIBS),$(X8_CHECKS)/clock_final.txt))
-$(eval $(call slice_clock_rule,$(SLICE_CHECKS)/clock_cts_fast.txt,$(SLICE_RESULTS)/4_cts.odb,0,fast,$$(SLICE_FAST_LIBS),$(X8_CHECKS)/clock_final_fast.txt))
-$(eval $(call slice_clock_rule,$(SLICE_CHECKS)/clock_final.txt,$(SLICE_RESULTS)/6_final.odb,1,slow,$$(SLICE_SLOW_LIBS),$(X8_CHECKS)/clock_final.txt))
-$(eval $(call slice_clock_rule,$(SLICE_CHECKS)/clock_final_fast.txt,$(SLICE_RESULTS)/6_final.odb,1,fast,$$(SLICE_FAST_LIBS),$(X8_CHECKS)/clock_final_fast.txt))
+$(eval $(call slice_clock_rule,$(SLICE_CHECKS)/clock_cts.txt,$(SLICE_RESULTS)/4_cts.odb,0,slow,$$(SLICE_SLOW_LIBS),$(X8_21_CHECKS)/clock_final.txt))
+$(eval $(call slice_clock_rule,$(SLICE_CHECKS)/clock_cts_fast.txt,$(SLICE_RESULTS)/4_cts.odb,0,fast,$$(SLICE_FAST_LIBS),$(X8_21_CHECKS)/clock_final_fast.txt))
+$(eval $(call slice_clock_rule,$(SLICE_CHECKS)/clock_final.txt,$(SLICE_RESULTS)/6_final.odb,1,slow,$$(SLICE_SLOW_LIBS),$(X8_21_CHECKS)/clock_final.txt))
+$(eval $(call slice_clock_rule,$(SLICE_CHECKS)/clock_final_fast.txt,$(SLICE_RESULTS)/6_final.odb,1,fast,$$(SLICE_FAST_LIBS),$(X8_21_CHECKS)/clock_final_fast.txt))
 
-slice-clock-check-fail: $(SLICE_RESULTS)/3_place.odb $(X8_CHECKS)/clock_final.txt
+slice-clock-check-fail: $(SLICE_RESULTS)/3_place.odb $(X8_21_CHECKS)/clock_final.txt
 	mkdir -p $(SLICE_CHECKS)/bad
 	! IFS_IN=$< IFS_OUT=$(SLICE_CHECKS)/bad/clock.txt IFS_ROUTED=0 IFS_CORNER=slow IFS_LIBS="$(SLICE_SLOW_LIBS)" \
-	  IFS_BLOCK_CLOCK=$(X8_CHECKS)/clock_final.txt $(SLICE_CLOCK_RUN) >$(SLICE_CHECKS)/bad/clock.log 2>&1
+	  IFS_BLOCK_CLOCK=$(X8_21_CHECKS)/clock_final.txt $(SLICE_CLOCK_RUN) >$(SLICE_CHECKS)/bad/clock.log 2>&1
 	grep '^FAIL: .*skew [0-9.]* ps over 80 ps' $(SLICE_CHECKS)/bad/clock.txt
 
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/6_final.def
@@ -140,7 +140,7 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/6_final.def
 slice-signoff-run: slice-src $(SLICE_RESULTS)/6_final.gds $(SLICE_SIGNOFF_VIEWS)
 	signoff run signoff/ifs_slice.toml --out build/signoff/ifs_slice
 
-# RELEASE 2.0.1 IN CI
+# THE TOP IN CI
 # The top's function checks on its RTL (lock, design, bench, mutants, coverage), and its layout through
 # global placement from the committed package with its logs and an early sign-off run.
 .PHONY: slice-function slice-ci-place
@@ -151,8 +151,8 @@ slice-ci-place: $(SLICE)/flow/gp.def $(SLICE_SIGNOFF_VIEWS)
 	python3 scripts/check_logs.py $(wildcard $(SLICE_LOGS)/1_*.log $(SLICE_LOGS)/2_*.log $(SLICE_LOGS)/3_[123]_*.log)
 	signoff run signoff/ifs_slice.toml --early $< --out build/signoff/slice-early
 
-# RELEASE 2.0.1 IN MAKE SIGNOFF
-# After release 2.0's targets: the mended views, their package and the block's own run, then the top's
+# THE TOP IN MAKE SIGNOFF
+# After release 2.0.1's and 2.1's targets (views, packages and the block's own runs), the top's
 # layout, its clock, scan, equivalence and flat checks with their failing cases, the bench and stage checks,
 # and the top's sign-off run.
 SLICE_TARGETS = slice-final slice-cts-check slice-clock-check slice-clock-check-fail slice-grid-fail slice-bench slice-stage-rate \

@@ -2,9 +2,9 @@ include = "signoff/ifs_slice.limits.toml"
 design = "slice/design.json"
 cells = 3000     # the top's first synthesis, 2,645 cells with the block as one (runs/slice-1.rst), rounded up
 
-# Release 2.0.1: the top ifs_slice, release 2.0's block as u_ifs with the register stages of its neighbours
-# (runs/slice-1.rst). The block is a hardened macro of its release 2.0.1 views and release 2.0's GDS; its own
-# run on the same GDS and RTL is signoff/ifs_x8_201.toml.
+# The top ifs_slice, release 2.1's block as u_ifs with the register stages of its neighbours (runs/slice-1.rst,
+# runs/slice-2.rst). The block is a hardened macro of its release 2.1 views and GDS; its own run on the same
+# GDS and RTL is signoff/ifs_x8_21.toml.
 [files]
 synth = "build/slice/synth/ifs.v"
 def = "build/slice/flow/results/asap7/ifs_slice/base/6_final.def"
@@ -24,9 +24,9 @@ sdc = ["constraints/slice_shift.sdc"]
 [[macro]]
 name = "ifs"
 lef = "build/slice/views/ifs.lef"
-gds = "build/x8/flow/results/asap7/ifs/base/6_final.gds"
+gds = "build/x8/release-2.1/flow/results/asap7/ifs/base/6_final.gds"
 lib = { slow = "build/slice/views/ifs_func_slow.lib", typical = "build/slice/views/ifs_func_typical.lib", fast = "build/slice/views/ifs_func_fast.lib" }
-report = "build/signoff/ifs_x8_201/report.json"
+report = "build/signoff/ifs_x8_21/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -60,7 +60,7 @@ reason = "ring reset port, asserted asynchronously, into the top's ifs_reset_syn
 
 # MUTANTS AND COVERAGE
 # Held to the top's own modules. The block's modules are drawn and covered by the block's own run
-# (signoff/ifs_x8_201.toml) on the same RTL. Keeping the block out of the draw keeps every module under it
+# (signoff/ifs_x8_21.toml) on the same RTL. Keeping the block out of the draw keeps every module under it
 # out too; its clock gates and memory wrappers have no line or branch of their own to exclude.
 [[mutants.keep]]
 module = "ifs"
