@@ -14,7 +14,8 @@ eight-lane derivative, release 2.0, adds three findings on its plan (DR-44
 to DR-46) and three cases of its own (DR-47 to DR-49). Release 2.0.1, the
 block's first use in a top level, adds five findings on its plan (DR-50 to
 DR-54), four cases of the top (DR-55 to DR-58), and three faults of the
-block's views that the top brought out (DR-59 to DR-61). Each has a fix in
+block's views that the top brought out (DR-59 to DR-61); release 2.1's
+layout mends the last. Each has a fix in
 the specification, the interface description, the views or the flow, and a
 testbench run or a flow run that shows it.
 
@@ -543,11 +544,14 @@ extremes and random. Flow runs are named by what they check.
        three failing cases: a setup arc cut by 20 ps at SS, a hold arc cut
        by 20 ps at FF, and the block's SPEF left out.
      - make slice-flat (381 pins in ``func``, 151 in ``shift``), make
-       slice-flat-fail (12.6 and 21.0 ps above flat at the cut arcs, and
-       without the block's SPEF the flat run stops on 76194 loaded drivers
-       without parasitics and the comparison gives 603 failures), make
-       slice-flat-2.0 (release 2.0's models, 34 pins failed)
-     - passes (release 2.0.1, run r1), with 9 pins left open as DR-61
+       slice-flat-fail (on run r2, 19.5 and 20.2 ps above flat at the cut
+       arcs, and without the block's SPEF the flat run stops on 76,459
+       loaded drivers without parasitics and the comparison gives 594
+       failures); on run r1, make slice-flat-2.0 (release 2.0's models, 34
+       pins failed), a target not kept once the top took release 2.1's
+       block
+     - passes (release 2.1, run r2, 0 failures; release 2.0.1's run r1
+       left 5 pins open as DR-61)
    * - DR-51
      - Release 2.0's LEF repeats the block's 66 M9 supply straps as M9
        obstructions. A top strap that joins them is a short at sign-off,
@@ -701,11 +705,13 @@ extremes and random. Flow runs are named by what they check.
        cell (about 2 kohm and 23 fF, which the model lumps into the pin's
        capacitance). The flat hold there is 302 to 348 ps.
      - medium
-     - A BUFx16f at each of these pins brings the difference from 10.3 to
-       6.6 ps (BUFx6f 9.4, BUFx24 7.5). The rest needs a buffer at each
-       input pin inside the block, a change of the block's layout for
-       release 2.1.
-     - make slice-flat (5 failures, all ``func`` SS hold at
-       ``desc_data``, with TT within 4.5 ps, FF within 3.3 ps and ``shift``
-       within 1.2 ps)
-     - open (release 2.0.1)
+     - A BUFx16f at each of these pins at the top brought the difference
+       from 10.3 to 6.6 ps (BUFx6f 9.4, BUFx24 7.5), not under the bound.
+       Release 2.1 puts a BUFx4f beside each input pin but the clocks
+       inside the block (265, the farthest 6.92 um from its pin), with
+       every released cell in place and the touched nets routed anew.
+     - make slice-flat (release 2.0.1, run r1: 5 failures, all ``func`` SS
+       hold at ``desc_data``; release 2.1, run r2: 0 failures, every pin
+       within +0.65 and -1.15 ps, the five pins +0.3 ps), make
+       x8-21-buffer-check and its failing case on release 2.0's layout
+     - passes (release 2.1)

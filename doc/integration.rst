@@ -161,13 +161,14 @@ both resets inside, and the Resets section below holds as it stands.
 
 The first top to use the block is ``ifs_slice`` (specification, Top level).
 It puts a full register stage on each of the block's five interfaces and
-synchronizes both resets for them. We laid it out around the block as a
-macro of its abstract, Liberty model and GDS, signed it off beside the
-block, and timed it flat through both levels' netlists and parasitics
-(record Release 2.0.1). The rest of this section gives what that top
-needed, which any top around the block will need as well. Figures are from
-run r1 and its flat timing (``make slice-flat``) or from the top's sign-off
-run ``signoff-slice-2``, as named.
+synchronizes both resets for them. It was laid out around the block as a
+macro of its abstract, Liberty model and GDS, signed off beside the block,
+and timed flat through both levels' netlists and parasitics (record Release
+2.0.1). The rest of this section gives what that top needed, which any top
+around the block will need as well. Figures are from run r1 on release
+2.0.1's block and its flat timing (``make slice-flat``) or from the top's
+sign-off run ``signoff-slice-2``, as named. The top now holds release 2.1's
+block; the section Release 2.1 below gives what changed with it.
 
 =====================================  ========================================
 item (signoff-slice-2)                 value
@@ -210,10 +211,11 @@ Pin access and keep-outs
   check of the top gave 32 end-of-line markers against ``u_ifs`` (8 on M4,
   24 on M5).
 - A BUFx16f drives every block input except the clocks, at its pin (265
-  buffers, ``dont_touch``). Some inputs run about 100 um of wire inside the
-  block before their first cell, which the model lumps at the pin, and
-  behind weaker drivers the model's hold read up to 10.3 ps better than the
-  flat run (see Boundary timing).
+  buffers, ``dont_touch``). In release 2.0.1 some inputs run about 100 um
+  of wire inside the block before their first cell, which the model lumps
+  at the pin, and behind weaker drivers the model's hold read up to 10.3 ps
+  better than the flat run (see Boundary timing). Release 2.1 buffers each
+  of them at its pin inside the block.
 
 =================================  ==========  ===========================  =====
 ports                              edge        along edge (um)              layer
@@ -395,6 +397,7 @@ release 2.0                    34        12 reset hold checks missing (``rst_n``
 release 2.0.1                  5         ``func`` hold at SS on ``desc_data`` bits, the
                                          Liberty 5.1 to 6.9 ps above flat (BUFx16f at
                                          the block's inputs)
+release 2.1 (run r2)           0         every pin within +0.65 and -1.15 ps of flat
 =============================  ========  ===============================================
 
 With release 2.0.1's models the largest differences elsewhere are +4.4 ps
@@ -403,8 +406,9 @@ at TT and +2.8 ps at FF in ``func``, and within 1.2 ps in ``shift``. In
 shift constraints hold them constant. They are timed flat (worst hold 85.4
 ps) and listed, not failed.
 
-The 5 ``desc_data`` pins are open (DR-61). These inputs run about 100 um of
-wire inside the block before their first cell (``desc_data[8]`` reaches
+With release 2.0.1's models the 5 ``desc_data`` pins fail (DR-61, closed
+in release 2.1). In release 2.0.1 these inputs run about 100 um of wire
+inside the block before their first cell (``desc_data[8]`` reaches
 ``rebuffer531`` at x = 98 um), about 2 kohm and 23 fF that the model lumps
 into the pin's capacitance. The driver at the pin changes the difference
 only a little:
@@ -418,10 +422,66 @@ BUFx16f (kept)         6.6 ps
 BUFx24                 7.5 ps
 =====================  ============================
 
-The flat hold at these pins is 302 to 348 ps in this top. A top with
-little hold margin at ``desc_data`` should time the block flat there until
-a buffer stands at each input pin inside the block, a layout change planned
-for release 2.1.
+The flat hold at these pins is 302 to 348 ps in run r1. A top that keeps
+release 2.0.1's block and has little hold margin at ``desc_data`` should
+time the block flat there. Release 2.1 puts a buffer at each input pin
+inside the block (section Release 2.1).
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0.1 with a BUFx4f beside each input pin of the
+block but ``clk`` and ``ring_clk`` (265 buffers), put into release 2.0's
+routed layout (``runs/slice-2.rst``). Function, registers, clock tree,
+spares, outline, pin names and pin positions are release 2.0's, so it is a
+drop-in for release 2.0.1 at the top. For the top level it differs in these
+points.
+
+- Each input but the clocks now meets its buffer within 6.92 um of its pin
+  (``make x8-21-buffer-check`` holds it to 10 um). The models' input
+  capacitance at SS is 1.07 to 2.12 fF at those 265 pins, against 0.42 to
+  23.9 fF in release 2.0.1, where some pins carried up to 118.6 um of the
+  block's wire. The clocks' pins are unchanged (8.18 and 2.78 fF).
+- Each input pin's port in the LEF is the block's new wire at the pin, as
+  release 2.0.1's abstract gives it; the obstructions follow the new
+  wiring. The abstract is mended and covered as release 2.0.1's.
+- The models follow the flat timing at every pin within the bounds (table
+  Boundary timing above, run r2), so a top may time the block through them
+  at ``desc_data`` as at any other input.
+- GDS, netlist and SPEF are new. The package is ``handoff/2.1`` with its
+  manifest (``make package-check-2.1``), and the block's own sign-off run
+  ``signoff-x8-21`` passes all 29 checks: setup +35.1 ps at SS, hold +13.8
+  ps at FF, 67,109 placed cells, 10,038.9 um2 of cells, 0.40% of IR drop.
+
+The top ``ifs_slice`` was laid out again around release 2.1's block (run
+r2) with release 2.0.1's top flow, floorplan, hooks and constraints, and
+the BUFx16f at each block input kept. Its sign-off run ``signoff-slice-3``
+passes all 29 of its checks (0 DRC violations on the merged GDS, LVS
+clean). Worst slack in ps, sign-off's through the model and the flat run's
+(``make slice-flat``):
+
+===========  ==========  ==========  ==========  ==========
+mode         setup flat  setup       hold flat   hold
+                         Liberty                 Liberty
+===========  ==========  ==========  ==========  ==========
+func SS      +27.1       +48.6       +23.0       +35.3
+func TT      +149.2      +163.4      +18.4       +20.7
+func FF      +200.0      +223.5      +13.2       +13.7
+shift SS     +433.4      +863.6      +25.0       +38.7
+shift TT     +600.5      +905.7      +18.4       +22.5
+shift FF     +694.2      +928.9      +15.0       +14.8
+===========  ==========  ==========  ==========  ==========
+
+The flat run's worst setup is again inside the block. The model's worst
+setup is the ``res_ready`` port into the top's result stage, whose path
+holds four of the top's hold buffers (+97.6 ps in run r1). The flat clock
+at SS from the top's ``clk`` port has 328.2 ps of insertion and 56.9 ps of
+skew (r1: 327.6 and 57.1). The top's own cells are 4,580 (r1: 4,627), 637.0
+um2 of cells and 74,643 um of wire, and the workload draws 64.21 mW at TT,
+62.95 mW of it in the block. Die, block position, channels, stage
+regions, the tree's plan, the grid and the reset and scan arrangement of
+section Release 2.0.1 and the top level are set by the top's flow and are
+the same in run r2; the figures given there are run r1's.
 
 Release 1.5
 -----------

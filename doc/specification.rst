@@ -1446,8 +1446,8 @@ These belong to the implementation flow and sign-off:
 Top level
 ---------
 
-Release 2.0.1 places the eight-lane block in a top, ``ifs_slice``, which
-stands for the slice of the encoder core around it. The top puts a full
+Releases 2.0.1 and 2.1 place the eight-lane block in a top, ``ifs_slice``,
+which stands for the slice of the encoder core around it. The top puts a full
 register stage on each of the block's five valid/ready interfaces, in the
 interface's clock, and synchronizes both resets for its stages.
 

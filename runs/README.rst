@@ -39,6 +39,7 @@ release-2.0                   0cefb67  sign-off   +35.2     0         +13.8     
 signoff-x8-4 (2.0, new lock)  bc6f450  sign-off   +35.2     0         +13.8     not run    0      66,844   10,008
 2.0.1 block, signoff-201-1    d7aafe4  sign-off   +35.2     0         +13.8     not run    0      66,844   10,008
 2.0.1 block, signoff-201-2    549aa9b  sign-off   +35.2     0         +13.8     not run    0      66,844   10,008
+2.1 block, signoff-x8-21      591ba40  sign-off   +35.1     0         +13.8     not read   0      67,109   10,039
 slice t1 (grid as generated)  e61f24e  floorplan  -         -         -         not run    -      -        -
 slice t2 (M9 over the block)  e61f24e  placement  -790      -         -         not run    -      -        -
 slice t3 (stage regions)      e61f24e  placement  +106      0         -         not run    -      -        -
@@ -48,6 +49,7 @@ slice t6 (BUFx12f trunk)      e61f24e  routed     -         -         -         
 slice t7 (target 290 ps)      e61f24e  sign-off   -6.8      -         -         not read   -      -        -
 signoff-slice-1 (last trial)  22c96be  sign-off   +68.1     0         +14.1     not read   0      4,957    660
 slice r1, signoff-slice-2     549aa9b  sign-off   +96.5     0         +14.2     not read   0      4,627    655
+slice r2, signoff-slice-3     591ba40  sign-off   +48.6     0         +13.7     not read   0      4,580    637
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
 From route-1 on, WNS and hold are sign-off's (extracted, propagated
@@ -87,7 +89,11 @@ and failed the size, routing, ir and record checks, which r1 mends. The top's
 rows count its own cells and area, the block left out. ``signoff-201-1`` and ``signoff-201-2``
 are the block's own sign-off runs of release 2.0.1, before and after the
 abstract's last mend. It reads release 2.0's
-layout, since no layout step ran again, so its row has no overflow. In
+layout, since no layout step ran again, so its row has no overflow.
+``slice-2.rst`` records release 2.1, a buffer at each input pin put into
+release 2.0's routed layout, its sign-off run ``signoff-x8-21`` and the
+top laid out again around it, run r2 with ``signoff-slice-3``; the buffer
+stage routes its nets incrementally, so the block's row reads no overflow. In
 route-3, overflow counts the edges over the derated capacity, each with free
 tracks; the ECO runs route their touched nets incrementally and report no
 overflow figure.

@@ -86,21 +86,21 @@ ifs_lp,wire_length_um,331142
 ifs_slice,bench_cycles_per_pair,573.6
 ifs_slice,bench_cycles_per_pair_single,568
 ifs_slice,bench_lanes,8
-ifs_slice,cell_area_um2,654.598
+ifs_slice,cell_area_um2,637.015
 ifs_slice,core_area_um2,45288.1
 ifs_slice,die_area_um2,46232.4
 ifs_slice,excepted_endpoints,143
 ifs_slice,exceptions,12
-ifs_slice,hold_slack_ns,0.014247
+ifs_slice,hold_slack_ns,0.013694
 ifs_slice,max_delays_ns,11
 ifs_slice,pair_cycles_at_4_lanes,1147.2
 ifs_slice,pair_cycles_single_filter,1136
 ifs_slice,period_ns,1
-ifs_slice,power_mw,64.2123
-ifs_slice,setup_slack_ns,0.096473
-ifs_slice,synth_cells,2644
+ifs_slice,power_mw,64.2127
+ifs_slice,setup_slack_ns,0.048587
+ifs_slice,synth_cells,2647
 ifs_slice,timed_endpoints,3664
-ifs_slice,wire_length_um,75922.2
+ifs_slice,wire_length_um,74643.3
 ifs_spares,bench_cycles_per_pair,1141.6
 ifs_spares,bench_lanes,4
 ifs_spares,cell_area_um2,6703.52
@@ -153,3 +153,21 @@ ifs_x8_201,setup_slack_ns,0.03515
 ifs_x8_201,synth_cells,57944
 ifs_x8_201,timed_endpoints,36305
 ifs_x8_201,wire_length_um,494137
+ifs_x8_21,bench_cycles_per_pair,573.6
+ifs_x8_21,bench_cycles_per_pair_single,568
+ifs_x8_21,bench_lanes,8
+ifs_x8_21,cell_area_um2,10038.9
+ifs_x8_21,core_area_um2,31653.1
+ifs_x8_21,die_area_um2,38124.7
+ifs_x8_21,excepted_endpoints,617
+ifs_x8_21,exceptions,20
+ifs_x8_21,hold_slack_ns,0.013768
+ifs_x8_21,max_delays_ns,11
+ifs_x8_21,pair_cycles_at_4_lanes,1147.2
+ifs_x8_21,pair_cycles_single_filter,1136
+ifs_x8_21,period_ns,1
+ifs_x8_21,power_mw,62.9499
+ifs_x8_21,setup_slack_ns,0.035135
+ifs_x8_21,synth_cells,57944
+ifs_x8_21,timed_endpoints,36305
+ifs_x8_21,wire_length_um,494428

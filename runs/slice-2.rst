@@ -1,0 +1,207 @@
+Release 2.1: a buffer at each input pin of the block
+====================================================
+
+Release 2.1 is release 2.0.1 with a buffer beside each input pin of the
+block but the two clocks, put into release 2.0's routed database by a
+scripted stage, and the top ``ifs_slice`` laid out again around it. It
+closes DR-61: in release 2.0.1 five ``desc_data`` inputs read 5.1 to 6.9 ps
+better in hold at SS through the block's Liberty model than through the flat
+netlists, against a bound of 5 ps, so that ``make slice-flat`` failed and
+``make signoff`` with it.
+
+Cause
+-----
+
+``make slice-flat`` on a clean clone of commit ``baa3225`` (release 2.0.1,
+run in this record beside release 2.1's work, 15 min 46 s from the clean
+clone to the comparison) gave the same five failures as release 2.0.1's
+record and as the failing ``make signoff``: ``BOUNDARY FAIL: 5 failures in 6
+runs``, the largest ``desc_data[38]`` at +6.871 ps, ``desc_data[11]`` at
++5.292 ps (Liberty 326.219 ps, flat 320.927 ps).
+
+In release 2.0's layout the port buffers that the flow puts at the inputs
+were placed with the logic, not at the pins, and repair took some of them
+over: 54 of the 265 inputs first meet a cell more than 50 um inside the
+block, and 66 more than 20 um (the farthest ``desc_data[6]`` at 118.6 um,
+``desc_data[8]`` 109.0 um, ``desc_data[11]`` 103.0 um, ``desc_data[44]``
+113.9 um; record of the input buffer stage, "before" column). ``desc_data[11]``'s first cell is an inverter of repair's,
+``rebuffer5562``. A Liberty model has one capacitance at a pin, so it lumps
+such a wire (about 2 kohm and 23 fF in 100 um) at the pin. The top's driver
+then sees the whole capacitance, and its delay in the model exceeds the
+flat run's, where the wire's resistance shields the far part. The later
+arrival reads as more hold slack. Three drivers at the top (release 2.0.1's
+record, Runs) moved the difference only between 6.6 and 10.3 ps, so the fix
+belongs in the block.
+
+Change
+------
+
+``flow/input_buffers.tcl`` starts from release 2.0's routed database
+(``build/x8/flow``, final DEF MD5 ``ac1027c6``):
+
+- takes out the fill, and for each input pin but ``clk`` and ``ring_clk``
+  creates a BUFx4f (LVT, 0.98 fF at its input at SS) named after the pin
+  (``inbuf_desc_data_11``), moves every load of the pin's net onto the
+  buffer's output net (``inbuf_desc_data_11_y``) and connects the buffer's
+  input to the pin's net;
+- starts each buffer at its pin, pulled inside the core, and legalizes the
+  buffers alone with every released cell locked;
+- removes the wires of the pins' nets and the buffers' nets and routes them
+  anew in an incremental global and detailed route, with the release's
+  layers;
+- writes a record of each pin: loads taken over, the distance from the pin
+  to its nearest load before and to the buffer's input after.
+
+Release 2.0's routed ECO, fill and final stages follow in the sub-make
+``build/x8/release-2.1/flow`` with release 2.0's settings (``make
+x8-21-final``). The logic, the registers, the tree and the spares are
+release 2.0's. The views are made as release 2.0.1's from this layout: its
+own default abstract mended and covered as release 2.0.1's LEF, and the
+view SDCs and models from release 2.0.1's mode SDCs, with both resets timed
+as clocked inputs. The package is ``handoff/2.1``.
+
+The top's flow, floorplan script, hooks and constraints are those of
+release 2.0.1's run r1. It takes the block from ``handoff/2.1`` and
+release 2.1's GDS, and the flat timing takes release 2.1's netlist and
+SPEF.
+
+Runs
+----
+
+**Input buffer stage** (``make x8-21-final``, 47 s from release 2.0's
+database to release 2.1's GDS, 8 threads; the stage itself 8 s):
+
+=====================================  ===================================
+figure                                 value
+=====================================  ===================================
+buffers added                          265 (every input but the clocks)
+nets routed anew                       530
+routing violations, wiring faults      0, 0
+pins meeting a cell over 20 um in,     66 (54 over 50 um)
+before
+farthest buffer input from its pin     6.92 um (``s_axis_tdata[1]``); 12
+                                       pins beyond 5 um
+routed ECO after it (flow extraction)  setup +11.5 ps at SS, hold +15.0 ps
+                                       at FF and +23.0 ps at SS, no slew,
+                                       capacitance or fanout miss: nothing
+                                       to change
+cells, taps included, no fill          69,307
+=====================================  ===================================
+
+**Own checks of release 2.1** (``make x8-21-*``): the input buffer check
+passes (265 pins, farthest 6.92 um, bound 10 um) and fails on release 2.0's
+final DEF (``desc_data[11]`` drives ``rebuffer5562``, an INVx1); the tree at
+SS 313.8 ps of insertion and 49.4 ps of skew (release 2.0: 313.8 and 49.5),
+190.5 and 26.5 ps at FF; the one-cycle loops pass at SS and FF; SLVT 1.9%
+(1,273 of 67,109 logic cells), utilization 58.1%; the spare check passes;
+the scan shift passes on all 16 chains with every memory unchanged, and its
+two spare cases fail as they must; the final netlist is EQUIVALENT to
+release 2.0's RTL, and the copy with one planted fault NOT-EQUIVALENT (at
+``s_axis_tready``); the six view SDC checks pass; the LEF check and the
+cover check pass, and the LEF check fails on the default abstract (66 supply
+pin obstructions, 1,124 failures); every model has setup and hold at both
+resets.
+
+**r2**: the top laid out again from ``handoff/2.1`` (2 min 45 s from
+synthesis to GDS, 8 threads), with its checks: ``make slice-cts-check`` and
+``slice-clock-check`` pass, ``slice-clock-check-fail`` fails on the placed
+database, ``slice-grid-fail`` fails with M9 half a pitch off, ``make
+slice-scan-shift`` shifts all 18 chains and ``slice-scan-shift-fail`` fails
+on the cut link of chain 17, ``make slice-equivalence`` proves the top's
+final netlist EQUIVALENT and ``slice-equivalence-fail`` finds the swapped
+result bits NOT-EQUIVALENT, the bench passes its twelve runs, and ``make
+slice-stage-rate`` passes and fails on the bubble copy.
+
+Flat timing
+-----------
+
+``make slice-flat`` on r2: **BOUNDARY PASS**, 0 failures in 6 runs
+(1 min 3 s). Worst slack in ps and the largest differences, Liberty less
+flat, over 381 pins in ``func`` and 151 in ``shift``:
+
+=============  ==========  =========  =============  ============  ==========  ===========
+mode, corner   flat setup  flat hold  Liberty setup  Liberty hold  most above  most below
+=============  ==========  =========  =============  ============  ==========  ===========
+func SS        +27.1       +23.0      +47.2          +35.5         +0.56 (a)   -1.15 (d)
+func TT        +149.2      +18.4      +162.4         +22.4         +0.44 (b)   -1.13 (e)
+func FF        +200.0      +13.2      +223.4         +14.8         +0.25 (c)   -0.90 (f)
+shift SS       +433.4      +25.0      +860.0         +39.8         +0.61 (g)   -1.15 (d)
+shift TT       +600.5      +18.4      +903.1         +23.9         +0.65 (g)   -1.13 (e)
+shift FF       +694.2      +15.0      +927.2         +15.0         +0.55 (g)   -0.90 (f)
+=============  ==========  =========  =============  ============  ==========  ===========
+
+Pins: (a) ``ring_out_data[11]`` hold, (b) ``ring_out_data[44]`` hold, (c)
+``ring_out_data[4]`` hold, (d) ``scan_out[14]`` setup, (e) ``scan_out[13]``
+setup, (f) ``scan_out[12]`` setup, (g) ``scan_out[3]`` hold. The bound is 5
+ps above and 25 ps below the flat figure. In release 2.0.1's run r1 the
+largest was +6.87 ps (``desc_data[38]``, hold at SS).
+
+The five pins of DR-61, hold at SS in ``func``:
+
+=================  ===========================  ===========================
+pin                release 2.0.1, run r1        release 2.1, run r2
+                   (Liberty / flat, diff)       (Liberty / flat, diff)
+=================  ===========================  ===========================
+``desc_data[38]``  311.8 / 304.9, +6.9          271.3 / 271.0, +0.3
+``desc_data[44]``  308.8 / 302.4, +6.4          241.4 / 241.1, +0.3
+``desc_data[11]``  326.2 / 320.9, +5.3          287.5 / 287.2, +0.3
+``desc_data[60]``  352.8 / 347.6, +5.2          285.3 / 285.0, +0.3
+``desc_data[14]``  310.7 / 305.6, +5.1          250.4 / 250.1, +0.3
+=================  ===========================  ===========================
+
+Hold at these pins is 34 to 63 ps lower than in r1, through the model and
+flat alike, and stays above 240 ps; what part of that is the buffer and what
+part the top's new layout was not traced.
+The flat clock check (``clock_slow.txt``) gives 328.2 ps of insertion and
+56.9 ps of skew at SS from the top's ``clk`` port (r1: 327.6 and 57.1).
+The three failing cases of ``make slice-flat-fail`` fail: a setup arc at
+``desc_data[63]`` cut by 20 ps at SS reads 19.5 ps above flat, a hold arc at
+``desc_data[37]`` cut by 20 ps at FF 20.2 ps, and without the block's SPEF
+the flat run stops on 76,459 loaded drivers without parasitics.
+
+The top's worst setup through the model is the ``res_ready`` port into the
+result stage (+47.2 ps at SS, against +97.6 ps in r1). In r2 that path holds
+four hold buffers of the top's repair; it is the top's own path and does not
+pass the block.
+
+Sign-off
+--------
+
+Both runs on commit ``591ba40``, 8 threads, with release 2.1's database and
+the top of run r2 rebuilt from that commit (``make x8-21-final
+package-check-2.1``, then ``make slice-final``):
+
+- ``signoff run signoff/ifs_x8_21.toml`` (``signoff-x8-21``, 22 min 9 s):
+  **SIGNOFF PASS**, 30 checks passed with the record compared; not
+  applicable: frozen, antenna, levels, faults. Setup +35.135 ps at SS
+  (``u_vfilt``), hold +13.768 ps at FF, 67,109 placed cells, 10,038.9 um2
+  of cells, 494,428 um of wire, 0 DRC violations on the 77 windows drawn,
+  62.95 mW on the workload at TT (macros 41.45 mW, leakage 1.29 mW), IR
+  drop 0.40% on each rail. Its figures equal those in ``runs/signoff.csv``
+  under ``ifs_x8_21``, written by an earlier ``--record`` run of the same
+  configuration and database.
+- ``signoff run signoff/ifs_slice.toml --record`` (``signoff-slice-3``, 13
+  min 9 s): **SIGNOFF PASS**, 29 checks passed; not applicable: frozen,
+  antenna, rebuilt, faults, record. Setup +48.587 ps at SS (``res_ready``
+  to ``u_res_stage``), hold +13.694 ps at FF, 4,580 placed cells of the
+  top's own (401 SLVT, 8.8%), 637.0 um2 of cells, 74,643 um of wire, 0 DRC
+  violations, LVS clean (0 of 4,984 nets open, 0 shorts), port skew 7.3 ps
+  at FF, 64.21 mW on the workload at TT with the block's 62.95 mW, IR drop
+  0.30% (VSS) in the top's grid; its levels check reads the block's run
+  above. Synthesis gave 2,647 cells (r1: 2,644); the three more were not
+  traced.
+
+Not run or not done
+-------------------
+
+- The comparison of release 2.0's models with the flat top
+  (``slice-flat-2.0``) is not kept: the top now holds release 2.1's block,
+  whose netlist differs from release 2.0's at every input, so release 2.0's
+  and 2.0.1's models are not models of the block in it. Their figures stay
+  in release 2.0.1's record as measured on run r1.
+- Other drivers at the top's side of the block inputs were not tried with
+  release 2.1's block; the top keeps its BUFx16f.
+- The macro clock timing, cases, netlist and power checks of release 2.0
+  were not run on release 2.1: the stage touches only the input pins' nets
+  and adds no cell on a clock or macro net, and sign-off's power and timing
+  checks of release 2.1 ran (below).
