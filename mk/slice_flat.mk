@@ -13,14 +13,14 @@ SLICE_FLAT_LIMITS := IFS_INSERTION_MAX=350 IFS_SKEW_MAX=80
 SLICE_FLAT_COMPARE := python3 scripts/compare_boundary.py
 SLICE_FLAT_FAILS := $(SLICE_FLAT)/bad
 
-$(SLICE_FLAT)/% slice-flat slice-flat-fail slice-flat-fail-%: THREADS = 4
+$(SLICE_FLAT)/% slice-flat slice-flat-fail slice-flat-fail-% slice-flat-2.0 slice-flat-2.0.1: THREADS = 4
 
 # $(1) mode and corner, $(2) block: the Liberty model, or empty for the block's netlist, $(3) block SPEF,
-# $(4) stem of the reports
+# $(4) stem of the reports, $(5) the block's netlist if not release 2.1's
 slice_flat_run = IFS_MODE=$(call view_mode,$(1)) IFS_CORNER=$(call view_corner,$(1)) \
   IFS_SDC=constraints/slice_$(call view_mode,$(1)).sdc IFS_LIBS="$(CORNER_LIBS_$(call view_corner,$(1)))" \
   IFS_NETLIST=$(SLICE_FLAT_TOP) IFS_PARASITICS=$(SLICE_FLAT)/ifs_slice_$(call view_corner,$(1)).spef \
-  IFS_BLOCK_LIB=$(2) IFS_BLOCK_NETLIST=$(X8_21_VIEWS)/ifs.v IFS_BLOCK_PARASITICS=$(3) \
+  IFS_BLOCK_LIB=$(2) IFS_BLOCK_NETLIST=$(or $(5),$(X8_21_VIEWS)/ifs.v) IFS_BLOCK_PARASITICS=$(3) \
   IFS_OUT=$(4).txt.tmp IFS_PINS=$(4).pins $(PNR_RUN) flow/slice_flat.tcl >$(4).log 2>&1
 
 .PHONY: slice-flat slice-flat-fail
@@ -65,6 +65,48 @@ $(foreach pair,$(SLICE_FLAT_PAIRS),\
 
 $(SLICE_FLAT)/clock_%.txt: $(SLICE_FLAT)/flat_func_%.txt
 	test -s $@
+
+# THE MODELS OF RELEASES 2.0 AND 2.0.1
+# The same top with release 2.0's block in u_ifs (its netlist and SPEF, which release 2.0.1 hands over
+# unchanged), flat, against the models of the packages handoff/2.0 and handoff/2.0.1, which describe that
+# netlist. Release 2.0's models have no hold check at rst_n and ring_rst_n (DR-60): slice-flat-2.0 passes
+# when its comparison fails on those checks, with no path in the Liberty run, and prints the failures
+# marked as caught. slice-flat-2.0.1 is the plain comparison of release 2.0.1's models, which DR-61 failed
+# at five desc_data inputs in the top of release 2.0.1.
+SLICE_FLAT_20 := $(SLICE_FLAT)/release-2.0
+SLICE_FLAT_20_RELEASES := 2.0 2.0.1
+
+define slice_flat_20_rules
+$(SLICE_FLAT_20)/flat_$(1).txt: $(SLICE_FLAT_LAYOUT) $(SLICE_FLAT)/ifs_slice_$(call view_corner,$(1)).spef \
+  $(X8_201_VIEWS)/ifs.v $(X8_201_VIEWS)/ifs_$(call view_corner,$(1)).spef constraints/slice_$(call view_mode,$(1)).sdc \
+  $(SLICE_FLAT_INPUTS)
+	mkdir -p $(SLICE_FLAT_20)
+	$(SLICE_FLAT_LIMITS) $$(call slice_flat_run,$(1),,$(X8_201_VIEWS)/ifs_$(call view_corner,$(1)).spef,$(SLICE_FLAT_20)/flat_$(1),$(X8_201_VIEWS)/ifs.v) || \
+	  (cat $$@.tmp; tail -3 $(SLICE_FLAT_20)/flat_$(1).log; exit 1)
+	mv $$@.tmp $$@
+
+endef
+
+$(foreach pair,$(SLICE_FLAT_PAIRS),$(eval $(call slice_flat_20_rules,$(pair))))
+$(foreach release,$(SLICE_FLAT_20_RELEASES),$(foreach pair,$(SLICE_FLAT_PAIRS),\
+  $(eval $(call slice_liberty_rules,$(pair),$(SLICE_FLAT_20)/models-$(release),handoff/$(release)/ifs_$(pair).lib.gz))))
+
+# $(1) release
+slice_flat_20_inputs = x8-views-2.0.1 $(foreach pair,$(SLICE_FLAT_PAIRS),$(SLICE_FLAT_20)/flat_$(pair).txt \
+  $(SLICE_FLAT_20)/models-$(1)/liberty_$(pair).txt) scripts/compare_boundary.py
+slice_flat_20_compare = $(SLICE_FLAT_COMPARE) compare --flat $(SLICE_FLAT_20) --liberty $(SLICE_FLAT_20)/models-$(1) \
+  --views handoff/$(1) --pairs $(SLICE_FLAT_PAIRS) >$(SLICE_FLAT_20)/models-$(1)/boundary.txt
+
+.PHONY: slice-flat-2.0 slice-flat-2.0.1
+slice-flat-2.0: $(call slice_flat_20_inputs,2.0)
+	! $(call slice_flat_20_compare,2.0)
+	grep -E '^FAIL \S+ (rst_n|ring_rst_n) hold: no path in the Liberty run' $(SLICE_FLAT_20)/models-2.0/boundary.txt \
+	  >$(SLICE_FLAT_20)/models-2.0/verdict.txt
+	@echo "slice-flat-2.0: release 2.0's models fail against their own block, as they must:"
+	@grep -h -e '^FAIL' -e '^BOUNDARY FAIL' $(SLICE_FLAT_20)/models-2.0/boundary.txt | sed 's/^/  caught: /'
+
+slice-flat-2.0.1: $(call slice_flat_20_inputs,2.0.1)
+	$(call slice_flat_20_compare,2.0.1); status=$$?; cat $(SLICE_FLAT_20)/models-2.0.1/boundary.txt; exit $$status
 
 # FAILING CASES
 # The comparison is seen to fail on a slow functional model whose setup check at one desc_data bit is 20 ps

@@ -157,7 +157,7 @@ slice-ci-place: $(SLICE)/flow/gp.def $(SLICE_SIGNOFF_VIEWS)
 # and the top's sign-off run.
 SLICE_TARGETS = slice-final slice-cts-check slice-clock-check slice-clock-check-fail slice-grid-fail slice-bench slice-stage-rate \
   slice-stage-rate-fail slice-scan-shift slice-scan-shift-fail slice-equivalence slice-equivalence-fail slice-flat \
-  slice-flat-fail slice-signoff-run
+  slice-flat-fail slice-flat-2.0 slice-flat-2.0.1 slice-signoff-run
 
 # GRID CHECK
 # The grid script fails when a block strap has no top strap of its net over it: seen with the top's M9
