@@ -547,9 +547,9 @@ extremes and random. Flow runs are named by what they check.
        slice-flat-fail (on run r2, 19.5 and 20.2 ps above flat at the cut
        arcs, and without the block's SPEF the flat run stops on 76,459
        loaded drivers without parasitics and the comparison gives 594
-       failures); on run r1, make slice-flat-2.0 (release 2.0's models, 34
-       pins failed), a target not kept once the top took release 2.1's
-       block
+       failures), make slice-flat-2.0 (release 2.0's models against
+       release 2.0's block in the top: 34 failures on run r1, 12 on run r2,
+       the reset hold checks that they lack)
      - passes (release 2.1, run r2, 0 failures; release 2.0.1's run r1
        left 5 pins open as DR-61)
    * - DR-51
@@ -696,22 +696,31 @@ extremes and random. Flow runs are named by what they check.
      - make x8-201-model-arcs (release 2.0's models have setup only), make
        x8-201-views-check, make slice-flat (flat hold at ``rst_n`` 98.1,
        59.2 and 32.9 ps at SS, TT and FF, where release 2.0's models
-       missed 12 reset hold checks)
+       missed 12 reset hold checks), make slice-flat-2.0 (run r2: the same
+       12 checks missing from release 2.0's models, the target passing as
+       they fail)
      - passes (release 2.0.1)
    * - DR-61
      - At 5 ``desc_data`` inputs the model's hold in ``func`` at SS reads
        5.1 to 6.9 ps better than the flat run, over the 5 ps bound. These
        inputs run about 100 um of wire inside the block before their first
        cell (about 2 kohm and 23 fF, which the model lumps into the pin's
-       capacitance). The flat hold there is 302 to 348 ps.
+       capacitance), and in the top of run r1 each is driven by a BUFx3 or
+       BUFx4f that the top's repair put after the top's BUFx16f. The flat
+       hold there is 302 to 348 ps.
      - medium
-     - A BUFx16f at each of these pins at the top brought the difference
-       from 10.3 to 6.6 ps (BUFx6f 9.4, BUFx24 7.5), not under the bound.
-       Release 2.1 puts a BUFx4f beside each input pin but the clocks
+     - Release 2.1 puts a BUFx4f beside each input pin but the clocks
        inside the block (265, the farthest 6.92 um from its pin), with
-       every released cell in place and the touched nets routed anew.
+       every released cell in place and the touched nets routed anew; its
+       models give 1.07 to 2.12 fF at those pins, and the top laid out
+       against them (run r2) has no buffer of its repair between the
+       BUFx16f and any ``desc_data`` pin. Other drivers put at the pins
+       while r1 was made (BUFx6f, BUFx16f, BUFx24) left the difference
+       between 6.6 and 10.3 ps.
      - make slice-flat (release 2.0.1, run r1: 5 failures, all ``func`` SS
        hold at ``desc_data``; release 2.1, run r2: 0 failures, every pin
        within +0.65 and -1.15 ps, the five pins +0.3 ps), make
+       slice-flat-2.0.1 (release 2.0's block in r2's top against release
+       2.0.1's models: 0 failures, within +1.52 ps), make
        x8-21-buffer-check and its failing case on release 2.0's layout
      - passes (release 2.1)

@@ -213,9 +213,11 @@ Pin access and keep-outs
 - A BUFx16f drives every block input except the clocks, at its pin (265
   buffers, ``dont_touch``). In release 2.0.1 some inputs run about 100 um
   of wire inside the block before their first cell, which the model lumps
-  at the pin, and behind weaker drivers the model's hold read up to 10.3 ps
-  better than the flat run (see Boundary timing). Release 2.1 buffers each
-  of them at its pin inside the block.
+  at the pin. In run r1 the top's repair still put a smaller buffer after
+  the BUFx16f at 16 of them, and behind those the model's hold read up to
+  6.9 ps better than the flat run (see Boundary timing). Release 2.1
+  buffers each input at its pin inside the block, and in run r2 no repair
+  buffer stands between a BUFx16f and a ``desc_data`` pin.
 
 =================================  ==========  ===========================  =====
 ports                              edge        along edge (um)              layer
@@ -398,7 +400,14 @@ release 2.0.1                  5         ``func`` hold at SS on ``desc_data`` bi
                                          Liberty 5.1 to 6.9 ps above flat (BUFx16f at
                                          the block's inputs)
 release 2.1 (run r2)           0         every pin within +0.65 and -1.15 ps of flat
+release 2.0 (run r2, release   12        the 12 reset hold checks missing
+2.0's block in ``u_ifs``)
+release 2.0.1 (the same)       0         every pin within +1.52 and -1.97 ps of flat
 =============================  ========  ===============================================
+
+The last two rows are ``make slice-flat-2.0`` and ``make slice-flat-2.0.1``:
+r2's top with release 2.0's netlist and SPEF in ``u_ifs``, timed flat
+against the models of ``handoff/2.0`` and ``handoff/2.0.1``.
 
 With release 2.0.1's models the largest differences elsewhere are +4.4 ps
 at TT and +2.8 ps at FF in ``func``, and within 1.2 ps in ``shift``. In
@@ -406,15 +415,21 @@ at TT and +2.8 ps at FF in ``func``, and within 1.2 ps in ``shift``. In
 shift constraints hold them constant. They are timed flat (worst hold 85.4
 ps) and listed, not failed.
 
-With release 2.0.1's models the 5 ``desc_data`` pins fail (DR-61, closed
-in release 2.1). In release 2.0.1 these inputs run about 100 um of wire
-inside the block before their first cell (``desc_data[8]`` reaches
-``rebuffer531`` at x = 98 um), about 2 kohm and 23 fF that the model lumps
-into the pin's capacitance. The driver at the pin changes the difference
-only a little:
+With release 2.0.1's models the 5 ``desc_data`` pins fail in run r1
+(DR-61, closed in release 2.1). In release 2.0.1 these inputs run about 100
+um of wire inside the block before their first cell (``desc_data[8]``
+reaches ``rebuffer531`` at x = 98 um), about 2 kohm and 23 fF that the
+model lumps into the pin's capacitance (16.5 to 23.9 fF in the model at
+such pins). In r1 the top's repair put a BUFx3 to BUFx6f after the BUFx16f
+at 16 of those pins, and the five that fail are among them (four behind a
+BUFx3): behind a weak driver the lumped capacitance costs the model the
+most delay, which reads as hold. The drivers tried at the pins while r1
+was made, each with the top laid out again, changed the difference only a
+little; whether the repair put buffers after them in those trials was not
+recorded:
 
 =====================  ============================
-driver at the pin      model above flat, hold at SS
+driver put at the pin  model above flat, hold at SS
 =====================  ============================
 the stages' own        10.3 ps
 BUFx6f                 9.4 ps
@@ -422,10 +437,13 @@ BUFx16f (kept)         6.6 ps
 BUFx24                 7.5 ps
 =====================  ============================
 
-The flat hold at these pins is 302 to 348 ps in run r1. A top that keeps
-release 2.0.1's block and has little hold margin at ``desc_data`` should
-time the block flat there. Release 2.1 puts a buffer at each input pin
-inside the block (section Release 2.1).
+In r2 the BUFx16f drives every ``desc_data`` pin with no buffer after it,
+and with release 2.0's block in ``u_ifs`` release 2.0.1's models pass
+(table above). The flat hold at the five pins is 302 to 348 ps in run r1.
+A top on release 2.0.1's block should keep its repair off the nets from its
+drivers to the block's pins, or time the block flat at ``desc_data``.
+Release 2.1 puts a buffer at each input pin inside the block (section
+Release 2.1).
 
 Release 2.1
 -----------
@@ -446,8 +464,9 @@ points.
   release 2.0.1's abstract gives it; the obstructions follow the new
   wiring. The abstract is mended and covered as release 2.0.1's.
 - The models follow the flat timing at every pin within the bounds (table
-  Boundary timing above, run r2), so a top may time the block through them
-  at ``desc_data`` as at any other input.
+  Boundary timing above, run r2, where a BUFx16f drives each input pin).
+  Behind a weak driver at the pin, such as the BUFx3 of run r1, they were
+  not measured; with at most 2.12 fF at a pin there is little to lump.
 - GDS, netlist and SPEF are new. The package is ``handoff/2.1`` with its
   manifest (``make package-check-2.1``), and the block's own sign-off run
   ``signoff-x8-21`` passes all 29 checks: setup +35.1 ps at SS, hold +13.8

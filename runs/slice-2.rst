@@ -24,14 +24,50 @@ were placed with the logic, not at the pins, and repair took some of them
 over: 54 of the 265 inputs first meet a cell more than 50 um inside the
 block, and 66 more than 20 um (the farthest ``desc_data[6]`` at 118.6 um,
 ``desc_data[8]`` 109.0 um, ``desc_data[11]`` 103.0 um, ``desc_data[44]``
-113.9 um; record of the input buffer stage, "before" column). ``desc_data[11]``'s first cell is an inverter of repair's,
+113.9 um; record of the input buffer stage, "before" column).
+``desc_data[11]``'s first cell is an inverter of repair's,
 ``rebuffer5562``. A Liberty model has one capacitance at a pin, so it lumps
-such a wire (about 2 kohm and 23 fF in 100 um) at the pin. The top's driver
-then sees the whole capacitance, and its delay in the model exceeds the
-flat run's, where the wire's resistance shields the far part. The later
-arrival reads as more hold slack. Three drivers at the top (release 2.0.1's
-record, Runs) moved the difference only between 6.6 and 10.3 ps, so the fix
-belongs in the block.
+such a wire (about 2 kohm and 23 fF in 100 um) at the pin: release 2.0.1's
+models give 16.5 to 23.9 fF at such pins, and 0.7 to 1.5 fF at pins whose
+first cell is near. The top's driver then sees the whole capacitance, and
+its delay in the model exceeds the flat run's, where the wire's resistance
+shields the far part. The later arrival reads as more hold slack, the more
+so the weaker the driver.
+
+The five pins did not have the driver that the top's flow puts there. The
+hold path at ``desc_data[38]``, traced in r1 (the top of commit ``baa3225``,
+rebuilt on a clean clone for this record) at SS with both timers' full
+reports:
+
+=============================  ==================================  ==================================
+stage                          flat (delay, ps)                    Liberty (delay, ps)
+=============================  ==================================  ==================================
+stage flop, INVx1              64.6, 11.2                          64.6, 11.2
+``rebuffer466`` HB1xp67        47.1                                47.1
+``drive690`` BUFx16f           34.7                                34.7
+``load_slew1626`` BUFx3        39.2 (loads 26.0 fF)                46.6 (loads 26.0 fF)
+wire to the first cell or pin  28.4 to ``u_ifs/rebuffer498``       9.9 to the pin
+slack                          304.934                             311.805 (+6.871)
+=============================  ==================================  ==================================
+
+The top's repair had put a BUFx3 (``load_slew1626``) between the
+BUFx16f and the pin, on the net that carries the model's 22.4 fF. In r1, 16
+of the 64 ``desc_data`` pins were driven so, by BUFx3 to BUFx6f buffers of
+the top's repair (``load_slew*`` and ``rebuffer*``), and all 16 have a model
+capacitance of 16.5 to 23.9 fF; the five failing pins are among them, four
+behind a BUFx3 and ``desc_data[14]`` behind a BUFx4f. The drivers tried in
+release 2.0.1's record (6.6 to 10.3 ps) were put at the pins with the top
+laid out again each time; whether its repair then buffered after them was
+not recorded, so they do not show what a strong driver at the pin itself
+gives. The extra HB1xp67 and BUFx3 in the path also explain most of the
+higher hold at these pins in r1 (304.9 ps flat, against 259.8 ps in r2 with
+the same block, below).
+
+So the failure needed both: the block's wire lumped at the pin, and a weak
+driver of the top's repair in front of it. Release 2.1 takes away the
+first: its models give 1.07 to 2.12 fF at the 265 pins, and the top laid out
+against them (r2) has the BUFx16f at every ``desc_data`` pin, with no
+buffer of its repair after it.
 
 Change
 ------
@@ -150,8 +186,24 @@ pin                release 2.0.1, run r1        release 2.1, run r2
 =================  ===========================  ===========================
 
 Hold at these pins is 34 to 63 ps lower than in r1, through the model and
-flat alike, and stays above 240 ps; what part of that is the buffer and what
-part the top's new layout was not traced.
+flat alike, and stays above 240 ps: r2's paths lack the HB1xp67 and the
+repair's buffer at the pin that r1's had (Cause), and pass the block's new
+BUFx4f instead.
+
+**Release 2.0's block in r2's top** (``make slice-flat-2.0`` and ``make
+slice-flat-2.0.1``, 27 s once release 2.0.1's views were built): the same
+top netlist and SPEF with release 2.0's netlist and SPEF in ``u_ifs``,
+flat, against the models of ``handoff/2.0`` and ``handoff/2.0.1``. Release
+2.0's models fail 12 checks, as they must: ``rst_n`` and ``ring_rst_n``
+have no hold check in them (DR-60), in both modes at the three corners,
+where the flat hold at ``rst_n`` is 74.2, 42.9 and 20.9 ps at SS, TT and
+FF. Release 2.0.1's models pass with 0 failures, every pin within +1.52
+(``desc_data[30]`` hold at SS) and -1.97 ps; ``desc_data[38]`` reads
+259.724 ps through the model and 259.768 ps flat. In r1 release 2.0's
+models also failed 22 ``desc_data`` hold checks, and none here. With the
+BUFx16f at the pin, release 2.0's wire lumped at the pin stays within the
+bound in this top; the faults of DR-61 came with the repair's weaker
+buffers of r1.
 The flat clock check (``clock_slow.txt``) gives 328.2 ps of insertion and
 56.9 ps of skew at SS from the top's ``clk`` port (r1: 327.6 and 57.1).
 The three failing cases of ``make slice-flat-fail`` fail: a setup arc at
@@ -194,13 +246,14 @@ package-check-2.1``, then ``make slice-final``):
 Not run or not done
 -------------------
 
-- The comparison of release 2.0's models with the flat top
-  (``slice-flat-2.0``) is not kept: the top now holds release 2.1's block,
-  whose netlist differs from release 2.0's at every input, so release 2.0's
-  and 2.0.1's models are not models of the block in it. Their figures stay
-  in release 2.0.1's record as measured on run r1.
-- Other drivers at the top's side of the block inputs were not tried with
-  release 2.1's block; the top keeps its BUFx16f.
+- Release 2.1's models were not timed behind a weak driver at the pin
+  (such as r1's BUFx3): r2's repair put none there, and no top with one
+  was built. Their pin capacitance of at most 2.12 fF and wire of at most
+  6.92 um before the first cell leave little to lump, but the bound was
+  not measured in that case.
+- No top on release 2.0.1's block was laid out with its repair kept off
+  the nets from the BUFx16f to the block's pins; r1 is the only layout of
+  such a top.
 - The macro clock timing, cases, netlist and power checks of release 2.0
   were not run on release 2.1: the stage touches only the input pins' nets
   and adds no cell on a clock or macro net, and sign-off's power and timing
