@@ -50,6 +50,7 @@ slice t7 (target 290 ps)      e61f24e  sign-off   -6.8      -         -         
 signoff-slice-1 (last trial)  22c96be  sign-off   +68.1     0         +14.1     not read   0      4,957    660
 slice r1, signoff-slice-2     549aa9b  sign-off   +96.5     0         +14.2     not read   0      4,627    655
 slice r2, signoff-slice-3     591ba40  sign-off   +48.6     0         +13.7     not read   0      4,580    637
+release-2.1 (make signoff)    8b07076  sign-off   +35.1     0         +13.8     not read   0      67,109   10,039
 ============================  =======  =========  ========  ========  ========  =========  =====  =======  ===========
 
 From route-1 on, WNS and hold are sign-off's (extracted, propagated
@@ -93,7 +94,10 @@ layout, since no layout step ran again, so its row has no overflow.
 ``slice-2.rst`` records release 2.1, a buffer at each input pin put into
 release 2.0's routed layout, its sign-off run ``signoff-x8-21`` and the
 top laid out again around it, run r2 with ``signoff-slice-3``; the buffer
-stage routes its nets incrementally, so the block's row reads no overflow. In
+stage routes its nets incrementally, so the block's row reads no overflow.
+Its ``make signoff`` row is the block's figures in the run from a clean
+clone, which started at ``591ba40`` and was fast-forwarded to ``8b07076``
+while it ran. In
 route-3, overflow counts the edges over the derated capacity, each with free
 tracks; the ECO runs route their touched nets incrementally and report no
 overflow figure.

@@ -203,7 +203,9 @@ FF. Release 2.0.1's models pass with 0 failures, every pin within +1.52
 models also failed 22 ``desc_data`` hold checks, and none here. With the
 BUFx16f at the pin, release 2.0's wire lumped at the pin stays within the
 bound in this top; the faults of DR-61 came with the repair's weaker
-buffers of r1.
+buffers of r1. ``slice-flat-2.0`` passes only when its comparison fails on
+those reset checks: pointed at release 2.0.1's models, which have them, its
+recipe failed (seen once while the target was written, on the same runs).
 The flat clock check (``clock_slow.txt``) gives 328.2 ps of insertion and
 56.9 ps of skew at SS from the top's ``clk`` port (r1: 327.6 and 57.1).
 The three failing cases of ``make slice-flat-fail`` fail: a setup arc at
@@ -242,6 +244,29 @@ package-check-2.1``, then ``make slice-final``):
   0.30% (VSS) in the top's grid; its levels check reads the block's run
   above. Synthesis gave 2,647 cells (r1: 2,644); the three more were not
   traced.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` on a clean clone of commit ``591ba40`` beside the
+specification's lock, with an empty HOME and a new build folder, fast-forwarded
+to commit ``95dc062`` at about 50 minutes, while release 1.3's targets ran,
+and to ``8b07076`` at about 80 minutes, while release 1.5's ran; the
+commits between change only documents, records and the two targets of the
+next paragraph, and ``make`` reads the make files anew for each target.
+It exited 0 after 2 h 26 min 53 s (08:04:35 to 10:31:28, beside other runs
+of this record): **SIGNOFF PASS** on all ten configurations (``ifs`` 29
+checks, ``ifs_eco1`` 30, ``ifs_1g2`` 30, ``ifs_spares`` 31, ``ifs_eco2``
+31, ``ifs_lp`` 31, ``ifs_x8`` 30, ``ifs_x8_201`` 30, ``ifs_x8_21`` 30,
+``ifs_slice`` 30), "0 of 67 locked files are missing or changed", every
+record compared, no target failed. ``make slice-flat`` gave BOUNDARY PASS
+with 0 failures, ``slice-flat-fail`` caught its three cases, and
+``package-check-2.1`` found 18 files, 0 differing from ``handoff/2.1``.
+Release 2.1's final DEF (MD5 ``e7e75498...``) and the top's (MD5
+``8c742ef1...``) equal those of the runs above. The loop of that run was
+read before ``slice-flat-2.0`` and ``slice-flat-2.0.1`` joined it, so they
+ran after it on its build: the first caught its 12 failures and the second
+gave BOUNDARY PASS (25 s).
 
 Not run or not done
 -------------------
